@@ -15,7 +15,9 @@ lane_cts_settings = LANE_CTS_BUFFER=BUFx12_ASAP7_75t_L LANE_CTS_DELAY_BUFFER=BUF
   LANE_CTS_CLUSTER_SIZE=16 LANE_CTS_CLUSTER_DIAMETER=20 LANE_SETUP_MARGIN=10 LANE_HOLD_MARGIN=10
 lane_grt_settings = LANE_LAYER_ADJUSTMENT=0.25 LANE_SETUP_MARGIN=5 LANE_HOLD_MARGIN=10
 lane_drt_settings = LANE_DRT_END_ITERATION=64
-lane_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=64
+# the ECO leaves 10 ps of hold in the lane: flat timing across the hierarchy reads hold inside a block
+# 4 to 6 ps worse than the block alone (the sign-off command's closing notes, ASAP7 at size)
+lane_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=64
 lane_final_settings = LANE_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-ir lane-early
