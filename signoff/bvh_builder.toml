@@ -1,10 +1,18 @@
 include = ["signoff/bvh_builder.limits.toml", "signoff/bvh_builder.bumps.toml"]
 design = "designs/bvh_builder.json"
 
+# about 62,000 cells of its own, six lanes and two SRAMs, read flat by the layout decks
+patience = 10
+
+# the build folders of the top and of the lane whose views it was built on
+[vars]
+top = "build/bvh_builder"
+lane = "build/bvh_lane"
+
 [files]
-synth = "build/bvh_builder/1_synth.v"
-odb = "build/bvh_builder/6_final.odb"
-gds = "build/bvh_builder/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +32,9 @@ model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "bvh_lane"
-lef = "build/bvh_lane/bvh_lane.lef"
-gds = "build/bvh_lane/6_final.gds"
-lib = { slow = "build/bvh_lane/bvh_lane_slow.lib", typical = "build/bvh_lane/bvh_lane_typical.lib", fast = "build/bvh_lane/bvh_lane_fast.lib" }
+lef = "$lane/bvh_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/bvh_lane_slow.lib", typical = "$lane/bvh_lane_typical.lib", fast = "$lane/bvh_lane_fast.lib" }
 
 [power]
 workload = "test=workload"

@@ -4,10 +4,14 @@ design = "designs/bvh_lane.json"
 # about 40,000 cells and eight macros: every tool gets three times its usual time
 patience = 3
 
+# the lane's build folder; another build of it is judged with -D lane=FOLDER
+[vars]
+lane = "build/bvh_lane"
+
 [files]
-synth = "build/bvh_lane/1_synth.v"
-odb = "build/bvh_lane/6_final.odb"
-gds = "build/bvh_lane/6_final.gds"
+synth = "$lane/1_synth.v"
+odb = "$lane/6_final.odb"
+gds = "$lane/6_final.gds"
 
 [[mode]]
 name = "func"
