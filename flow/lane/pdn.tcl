@@ -35,6 +35,39 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
   -offset [expr {$m5_centre - $core_lx}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset [expr {$m6_centre - $core_ly}]
+
+# the rows beside the bank columns end at the halo up to 8 um past the last strap that lands on them, and the
+# banks' clock buffers stand on those ends. A pair at each end feeds them. The pairs stop short of the south
+# strip, so the pins keep their tracks and the port registers and the clock root keep their M3 and M4 tracks
+set halo 2.0
+set die_width [to_microns [[$block getDieArea] xMax]]
+set logic_lx $core_lx
+set logic_ux [to_microns [$core xMax]]
+set column_bottom [to_microns [$core yMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set column_bottom [expr {min($column_bottom, [to_microns [$box yMin]] - $halo)}]
+  if {[to_microns [$box xMax]] < $die_width / 2} {
+    set logic_lx [expr {max($logic_lx, [to_microns [$box xMax]] + $halo)}]
+  } else {
+    set logic_ux [expr {min($logic_ux, [to_microns [$box xMin]] - $halo)}]
+  }
+}
+set pair_width [expr {0.192 + $m5_width}]
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set end_blockages {}
+foreach centre [list [track_at_or_above [expr {$logic_lx + $m5_width}] 0.012 0.048] \
+    [track_at_or_above [expr {$logic_ux - $pair_width - 0.048}] 0.012 0.048]] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset [expr {$centre - $core_lx}] -number_of_straps 1
+  # pdngen cuts straps at routing blockages, so one over the south strip, removed once the grid is built,
+  # keeps the pair out of the strip
+  lappend end_blockages [odb::dbObstruction_create $block $m5_layer \
+    [ord::microns_to_dbu [expr {$centre - $m5_width}]] 0 \
+    [ord::microns_to_dbu [expr {$centre + $pair_width}]] [ord::microns_to_dbu $column_bottom]]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,10 +78,13 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] && $master ni $bank_masters} { lappend bank_masters $master }
 }
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_masters -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_masters -halo [lrepeat 4 $halo]
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+foreach blockage $end_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
@@ -78,19 +114,18 @@ foreach name $names {
   if {$name ni $ordered} { error "pins: port $name has no place in the order" }
 }
 
-# free M5 tracks: those the straps leave, by query on the grid just built
+# free M5 tracks: those the straps leave in the south strip, by query on the grid just built
 set blocked {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
-      if {[[$box getTechLayer] getName] eq "M5"} {
+      if {[[$box getTechLayer] getName] eq "M5" && [to_microns [$box yMin]] < $column_bottom} {
         lappend blocked [list [expr {[to_microns [$box xMin]] - 0.052}] [expr {[to_microns [$box xMax]] + 0.052}]]
       }
     }
   }
 }
-set die_width [to_microns [[$block getDieArea] xMax]]
 set tracks {}
 for {set x [track_at_or_above 2.0 0.012 0.048]} {$x < $die_width - 2.0} {set x [expr {$x + 0.048}]} {
   set free 1
