@@ -42,6 +42,18 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
 $lane_gate setLocation {*}$lane_gate_location
 $lane_gate setPlacementStatus PLACED
 
+# The tree builder balances the bare port clock against the gate's subtree by a chain of some twenty tree
+# buffers, all within 4 um of the clk pin, where sign-off read a 0.40 % drop. Small buffers of about the same
+# stage delay draw a fraction of their current, and the balancing below takes up the difference
+set chain_master [[ord::get_db] findMaster $::env(LANE_CTS_DELAY_BUFFER)]
+set chain_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^delaybuf_[0-9]+_clk$} [$inst getName]]} continue
+  $inst swapMaster $chain_master
+  incr chain_count
+}
+puts "cts: $chain_count delay buffers of the tree builder are now [$chain_master getName]"
+
 # the banks get a small tree of their own from the lane gate's output: one buffer at each column's middle and one
 # at each clock pin. Hung on the register tree, their 25 fF pins at the end of long leaf wires came 40 to 60 ps late
 # and doubled the hold buffers in front of them
