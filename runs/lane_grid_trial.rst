@@ -152,7 +152,7 @@ a folder of its own with the flow's scripts at 1 or 2 threads.
    * - second grid and BUFx2 chain (``build/lane_v1``)
      - 0.410% at a gated crossbar clock buffer
      - 0.484% at the same emitter clock buffer
-     - 
+     - 0.122% / 0.129%
      - not yet run
      - not yet run
 
