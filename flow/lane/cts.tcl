@@ -92,8 +92,15 @@ foreach column {leaf node} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  lassign [clock_buffer clkbuf_banks_$column $tree_buffer $bank_root_net] column_buffer column_net
-  place_at $column_buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  set column_x [expr {$sum_x / [llength $members]}]
+  set column_y [expr {$sum_y / [llength $members]}]
+
+  # a repeater halfway up: the trunk runs up to 200 um from the clk pin, and global route put it on M2 and M3,
+  # where it reached the column buffer at 333 ps of slew
+  lassign [clock_buffer clkbuf_banks_${column}_trunk $tree_buffer $bank_root_net] trunk_buffer trunk_net
+  place_at $trunk_buffer [expr {($gate_x + $column_x) / 2}] [expr {($gate_y + $column_y) / 2}]
+  lassign [clock_buffer clkbuf_banks_$column $tree_buffer $trunk_net] column_buffer column_net
+  place_at $column_buffer $column_x $column_y
   foreach member $members {
     lassign $member bank x y
     lassign [clock_buffer clkbuf_bank_[$bank getId] $tree_buffer $column_net] buffer bank_net
