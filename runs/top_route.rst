@@ -154,3 +154,38 @@ detailed route is run again the wires of the load bus to lanes 4 and 5 need
 reading in the congestion map, since M1 had carried about 52,000 of the
 global router's units of demand in the run before. Detailed routing was
 started on this database and stopped at the end of the session.
+
+Detailed route on M2 to M7
+--------------------------
+
+Detailed routing of that global route (scripts 51734f1, ten threads, the
+lane's views of 1597752) ran three passes and was stopped in its fourth,
+since it had stopped converging:
+
+.. code-block:: text
+
+   pass 0: 50,759 markers after 53:51
+   pass 1: 14,564 markers after 75:06
+   pass 2: 13,386 markers after 58:46
+   pass 3: 12,959 markers at 10% when stopped
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    962      0    631      0    174      0    181      0
+   EOL                  0   1782      0    850      0    769      0     65      0     37      0      1
+   Metal Spacing       64   1494      0   4236      0   2383      0    233      0     99      0     56
+   Recheck             18   4219      0   3079      0   1592      0    345      0     90      0     11
+   Short                0   5442    331   2425     45   2681     51    238     26    605     10    208
+   eolKeepOut           0   7995      0   3012      0   3876      0    273      0    164      0      6
+
+The table is the first pass's. The lane, on the same platform with a
+quarter of each layer held back in global route, went from 15,133 to 2,324
+in its second pass. The top's global route held back a tenth, and its M5
+straps stand at 5.4 um, against the lane's 10.368 um, so each M2 rail
+meets a via stack twice as often. The markers' places were not read, since
+the router writes its report only at the end. The top's cells are not
+denser than the lane's: in 10 um bins of the global-routed top, the
+densest hold 73% of cell area and 23 pins per square micron, where the
+lane's densest hold 77% and 27. The next top run holds back a quarter in
+global route (judged at global route and in the first detailed-route pass
+against these figures). Its database would in any case have been built
+again on the next lane views.
