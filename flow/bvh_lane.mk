@@ -156,15 +156,26 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/stamps/drt.sha
 $(LANE_DIR)/stamps/eco.sha: $(LANE_DIR)/5_route.odb $(LANE_SDC) flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_eco_settings))
 
+# A second round repairs what the first one's re-route moved: after one round the bank clock trunks came
+# back on other layers and left a bank input 19.4 ps short of hold at FF
 $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/stamps/eco.sha
 	$(lane_openroad) EXTRACT_DB=$(LANE_DIR)/5_route.odb EXTRACT_SPEF=$(LANE_DIR)/5_route.spef \
 	  $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_3_extract.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/5_3_extract.log; exit 1; }
-	$(lane_env) $(lane_eco_settings) \
+	$(lane_env) $(lane_eco_settings) ECO_INPUT=5_route \
 	  $(TIMED) $(LANE_DIR)/logs/5_3_eco.time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/5_3_eco.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/5_3_eco.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_summary_before.txt
 	@grep '^eco:' $(LANE_DIR)/logs/5_3_eco.log
+	mv $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/5_3_eco_1.odb
+	$(lane_openroad) EXTRACT_DB=$(LANE_DIR)/5_3_eco_1.odb EXTRACT_SPEF=$(LANE_DIR)/5_3_eco_1.spef \
+	  $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_4_extract.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/5_4_extract.log; exit 1; }
+	$(lane_env) $(lane_eco_settings) ECO_INPUT=5_3_eco_1 \
+	  $(TIMED) $(LANE_DIR)/logs/5_4_eco.time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/5_4_eco.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/5_4_eco.log; exit 1; }
+	@cat $(LANE_DIR)/reports/eco_summary_before.txt
+	@grep '^eco:' $(LANE_DIR)/logs/5_4_eco.log
 
 # fill, final database, DEF, netlist, parasitics and SDC
 $(LANE_DIR)/stamps/final.sha: $(LANE_DIR)/5_3_eco.odb $(LANE_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
