@@ -15,9 +15,10 @@ lane_cts_settings = LANE_CTS_BUFFER=BUFx12_ASAP7_75t_L LANE_CTS_DELAY_BUFFER=BUF
   LANE_CTS_CLUSTER_SIZE=16 LANE_CTS_CLUSTER_DIAMETER=20 LANE_SETUP_MARGIN=10 LANE_HOLD_MARGIN=10
 lane_grt_settings = LANE_LAYER_ADJUSTMENT=0.25 LANE_SETUP_MARGIN=5 LANE_HOLD_MARGIN=10
 lane_drt_settings = LANE_DRT_END_ITERATION=64
+LANE_ECO_ROUNDS = 3
 # the ECO leaves 10 ps of hold in the lane: flat timing across the hierarchy reads hold inside a block
 # 4 to 6 ps worse than the block alone (the sign-off command's closing notes, ASAP7 at size)
-lane_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=64
+lane_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=64 LANE_ECO_ROUNDS=$(LANE_ECO_ROUNDS)
 lane_final_settings = LANE_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-ir lane-early
@@ -156,8 +157,9 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/stamps/drt.sha
 $(LANE_DIR)/stamps/eco.sha: $(LANE_DIR)/5_route.odb $(LANE_SDC) flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_eco_settings))
 
-# A second round repairs what the first one's re-route moved: after one round the bank clock trunks came
-# back on other layers and left a bank input 19.4 ps short of hold at FF
+# Each round after the first repairs what the one before moved when it routed its nets again: after one round
+# the bank clock trunks came back on other layers and left a bank input 19.4 ps short of hold at FF, and after two
+# a net that the second round routed again drove 21 pins 13 ps over the slew limit at FF
 $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/stamps/eco.sha
 	$(lane_openroad) EXTRACT_DB=$(LANE_DIR)/5_route.odb EXTRACT_SPEF=$(LANE_DIR)/5_route.spef \
 	  $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_3_extract.log 2>&1 \
@@ -167,15 +169,17 @@ $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/stamps/eco.sha
 	  || { tail -20 $(LANE_DIR)/logs/5_3_eco.log; exit 1; }
 	@cat $(LANE_DIR)/reports/eco_summary_before.txt
 	@grep '^eco:' $(LANE_DIR)/logs/5_3_eco.log
-	mv $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/5_3_eco_1.odb
-	$(lane_openroad) EXTRACT_DB=$(LANE_DIR)/5_3_eco_1.odb EXTRACT_SPEF=$(LANE_DIR)/5_3_eco_1.spef \
-	  $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_4_extract.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/5_4_extract.log; exit 1; }
-	$(lane_env) $(lane_eco_settings) ECO_INPUT=5_3_eco_1 \
-	  $(TIMED) $(LANE_DIR)/logs/5_4_eco.time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/5_4_eco.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/5_4_eco.log; exit 1; }
-	@cat $(LANE_DIR)/reports/eco_summary_before.txt
-	@grep '^eco:' $(LANE_DIR)/logs/5_4_eco.log
+	@for round in $$(seq 2 $(LANE_ECO_ROUNDS)); do \
+	  input=5_3_eco_$$((round - 1)); \
+	  mv $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/$$input.odb; \
+	  $(lane_env) EXTRACT_DB=$(LANE_DIR)/$$input.odb EXTRACT_SPEF=$(LANE_DIR)/$$input.spef \
+	    $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_3_extract_$$round.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/logs/5_3_extract_$$round.log; exit 1; }; \
+	  $(lane_env) $(lane_eco_settings) ECO_INPUT=$$input \
+	    $(TIMED) $(LANE_DIR)/logs/5_3_eco_$$round.time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/5_3_eco_$$round.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/logs/5_3_eco_$$round.log; exit 1; }; \
+	  echo "round $$round"; cat $(LANE_DIR)/reports/eco_summary_before.txt; grep '^eco:' $(LANE_DIR)/logs/5_3_eco_$$round.log; \
+	done
 
 # fill, final database, DEF, netlist, parasitics and SDC
 $(LANE_DIR)/stamps/final.sha: $(LANE_DIR)/5_3_eco.odb $(LANE_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
