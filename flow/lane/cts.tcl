@@ -42,6 +42,57 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
 $lane_gate setLocation {*}$lane_gate_location
 $lane_gate setPlacementStatus PLACED
 
+# The tree builder hung u_load_port/beat_valid_reg on a branch buffer 122 um away, and its clock pin saw 173 ps
+# of slew. A flop more than 30 um from its clock buffer moves to the nearest leaf buffer under the same gate
+proc clock_root {net} {
+  while {1} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq "" || ![string match {BUF*} [[$source getMaster] getName]]} { return $source }
+    set net [[$source findITerm A] getNet]
+  }
+}
+proc distance {iterm inst} {
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  return [ord::dbu_to_microns [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set root [clock_root [[$inst findITerm Y] getNet]]
+  if {$root ne ""} { dict lappend leaves [$root getName] $inst }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "" || ![string match {BUF*} [[$buffer getMaster] getName]]} continue
+  if {[distance $clock_pin $buffer] <= 30.0} continue
+  set root [clock_root $net]
+  if {$root eq "" || ![dict exists $leaves [$root getName]]} continue
+  set nearest ""
+  set best 1e9
+  foreach leaf [dict get $leaves [$root getName]] {
+    set gap [distance $clock_pin $leaf]
+    if {$gap < $best} { set best $gap; set nearest $leaf }
+  }
+  if {$nearest eq "" || $best >= [distance $clock_pin $buffer]} continue
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  puts [format "cts: %s moves from %s to %s, %.1f um away" [$inst getName] [$buffer getName] [$nearest getName] $best]
+  incr moved
+}
+puts "cts: $moved flops moved to a nearer leaf buffer"
+
 # The tree builder balances the bare port clock against the gate's subtree by a chain of some twenty tree
 # buffers, all within 4 um of the clk pin, where sign-off read a 0.40 % drop. Small buffers of about the same
 # stage delay draw a fraction of their current, and the balancing below takes up the difference
