@@ -15,7 +15,9 @@ lane_cts_settings = LANE_CTS_BUFFER=BUFx12_ASAP7_75t_L LANE_CTS_DELAY_BUFFER=BUF
   LANE_CTS_CLUSTER_SIZE=16 LANE_CTS_CLUSTER_DIAMETER=20 LANE_SETUP_MARGIN=10 LANE_HOLD_MARGIN=10
 lane_grt_settings = LANE_LAYER_ADJUSTMENT=0.25 LANE_SETUP_MARGIN=5 LANE_HOLD_MARGIN=10
 lane_drt_settings = LANE_DRT_END_ITERATION=64
-LANE_ECO_ROUNDS = 3
+# a third round on build/lane_v1 moved setup from -0.016 ps to -12.0 ps at a clock-gate enable and left the slew
+# misses at FF, so the lane takes two
+LANE_ECO_ROUNDS = 2
 # the ECO leaves 10 ps of hold in the lane: flat timing across the hierarchy reads hold inside a block
 # 4 to 6 ps worse than the block alone (the sign-off command's closing notes, ASAP7 at size)
 lane_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=64 LANE_ECO_ROUNDS=$(LANE_ECO_ROUNDS)
@@ -158,8 +160,7 @@ $(LANE_DIR)/stamps/eco.sha: $(LANE_DIR)/5_route.odb $(LANE_SDC) flow/lane/eco.tc
 	$(call content_stamp,$(lane_eco_settings))
 
 # Each round after the first repairs what the one before moved when it routed its nets again: after one round
-# the bank clock trunks came back on other layers and left a bank input 19.4 ps short of hold at FF, and after two
-# a net that the second round routed again drove 21 pins 13 ps over the slew limit at FF
+# the bank clock trunks came back on other layers and left a bank input 19.4 ps short of hold at FF
 $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/stamps/eco.sha
 	$(lane_openroad) EXTRACT_DB=$(LANE_DIR)/5_route.odb EXTRACT_SPEF=$(LANE_DIR)/5_route.spef \
 	  $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_3_extract.log 2>&1 \
