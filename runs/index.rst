@@ -149,3 +149,33 @@ beside this table give the cause and fix of each.
      - not routed
      - 62,163
      - top_route.rst
+   * - top detailed route, scripts ``51734f1``, signals from M2
+     - ``bvh_builder``
+     - detailed route, stopped in its fourth pass
+     - 
+     - 
+     - 
+     - 0
+     - 13,386 after three passes
+     - 62,163
+     - top_route.rst
+   * - lane second grid, scripts ``f346347`` (``build/dev_lane_ir2``)
+     - ``bvh_lane``
+     - global route
+     - -25.3
+     - -93.2
+     - +1.2
+     - 0
+     - not routed
+     - 
+     - lane_grid_trial.rst
+   * - lane second pass, scripts ``7cf4374`` (``build/lane_v1``)
+     - ``bvh_lane``
+     - sign-off, OPEN on three checks
+     - -0.016
+     - -0.016
+     - met
+     - 0
+     - 0
+     - 43,861
+     - lane_second_pass.rst

@@ -16,27 +16,33 @@ notes).
 
 ## Targets and results
 
-Nothing below is signed off. The lane's sign-off has been run in full and
-is OPEN on two items. The top has been carried through global route and one
-detailed-route pass on the lane's final views, and its routing, GDS and
-full sign-off are the next step. Figures come from the runs named in the last column, whose
-records are in runs/. The lane's figures come from its database built at
-commit 1597752, the top's from the runs at commits 0a2c96e and f4879ce.
+Nothing below is signed off. The lane has been built a second time with
+the fixes its first sign-off asked for, and its full sign-off on that build
+fails four items by small margins, all listed with their causes in
+signoff/pending; its IR drop now passes. The top has been carried through
+global route and three detailed-route passes on the first lane's views;
+that route stopped converging and was stopped, so the top has no routed
+database, GDS or full sign-off yet. Figures come from the runs named in the
+last column, whose records are in runs/. The lane's figures come from its
+second build (scripts of commit 7cf4374, built before the tree change of
+1f4d86c; runs/lane_second_pass.rst), the top's from the runs at commits
+0a2c96e, f4879ce and 51734f1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +3.9 ps (sign-off); top -33.5 ps at global route with signals from M1 (f4879ce), -138.9 ps from M2 (51734f1) | runs/lane_route.rst, runs/top_route.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +3.5 ps (sign-off); top -154.8 ps at global route, with hold repair left out | runs/lane_route.rst, runs/top_route.rst |
-| slew | Liberty limits (320 ps) | lane 54 pins over at SS, worst 442 ps (sign-off); top 187 pins at global route | runs/lane_route.rst, runs/top_route.rst |
-| lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 45,110 routed | lane sign-off, size; runs/lane_route.rst |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane -0.016 ps at one endpoint (sign-off); top -33.5 ps at global route with signals from M1 (f4879ce), -138.9 ps from M2 (51734f1) | runs/lane_second_pass.rst, runs/top_route.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane met (sign-off, +9.3 ps in the flow); top -154.8 ps at global route, with hold repair left out | runs/lane_second_pass.rst, runs/top_route.rst |
+| slew | Liberty limits (320 ps) | lane 21 pins at FF, worst 333 ps, none at SS (sign-off); top 187 pins at global route | runs/lane_second_pass.rst, runs/top_route.rst |
+| clock slew and port skew | 60 ps; 58.8 ps at the lane's ports | lane 4 clock pins, worst 173 ps; port skew 61.6 ps at 3 registers (sign-off) | runs/lane_second_pass.rst |
+| lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,861 routed | lane sign-off, size; runs/lane_second_pass.rst |
 | top cells | ceiling 30,000, about 15,000 estimated | 39,348 after synthesis (39,193 without buffers and ties, 45,000 allowed by the size check), 50,239 placed, 61,917 at global route | top sign-off, size; runs/top_route.rst |
-| lane utilisation | 53% | 53.1% placed, 54.9% routed | lane placement and final reports |
+| lane utilisation | 53% | 53.1% placed, 54.4% routed | lane placement and final reports |
 | channels between lanes | at most 12 um | 10.368 um | floorplan check |
-| SLVT share | at most 32% of cells on each level | lane 1.6% routed (cells of the final netlist), top 0.0% placed | lane final netlist, top placement report |
-| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.93%, VSS 0.95% (sign-off, 29.4 mW); top not yet analysed on its routed grid | runs/lane_route.rst |
+| SLVT share | at most 32% of cells on each level | lane 1.6% routed (first lane's final netlist), top 0.0% placed | lane final netlist, top placement report |
+| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.389%, VSS 0.383% (sign-off, 29.2 mW); top not yet analysed on its routed grid | runs/lane_second_pass.rst |
 | RTL line and branch coverage | 90% | 99.5% lines, 99.4% branches | lane sign-off, coverage |
-| mutants caught | 85% of all, 70% of control | lane 29 of 30 and 19 of 20 at sign-off, 30 of 30 with the near_values test | lane sign-off, mutants; commit f9bf45d |
+| mutants caught | 85% of all, 70% of control | lane 30 of 30 and 19 of 20 at sign-off | lane sign-off, mutants |
 
 ## What is closed and what is open
 
@@ -51,42 +57,41 @@ Closed:
   or failing test that asks for it;
 - the testbench with twelve runs at each level, with coverage in CI;
 - the lane from synthesis to GDS and hand-off views (LEF, Liberty at SS, TT
-  and FF, netlist, SPEF, SDC), with no router marker, and its full sign-off:
-  26 checks pass, among them timing in both modes at every corner, DRC,
-  LVS, crossings, equivalence and gate-level simulation;
+  and FF, netlist, SPEF, SDC), twice, with no router marker, and its full
+  sign-off on each build. On the second build, DRC, LVS, equivalence,
+  gate-level simulation, crossings, coverage, mutants, hold at every corner
+  and the IR drop pass;
 - the four-state reset check in Icarus, and the scan shift simulation
-  through the four chains of the routed lane;
+  through the four chains of both routed lanes;
 - the top's floorplan, bump map, grid, placement and clock tree.
 
 Open:
 
-- the lane's IR drop (0.93% against its 0.4% share), at the row ends beside
-  the banks, which hang up to one M5 strap pitch from the grid, and the
-  lane's slew (54 pins over 320 ps, the loads of three tie cells that each
-  drive 32 inputs; placement now gives each load its own tie). Both change
-  the lane's views, so they wait for the next pass. A first grid fix cured
-  the row ends in an estimate but cost 110 ps of setup at global route, and
-  was reverted (runs/lane_grid_trial.rst);
+- the lane's four sign-off misses (signoff/pending): setup by 0.016 ps at
+  one clock-gate enable, 21 pins up to 13 ps over the slew limit at FF
+  behind one repair buffer, 4 clock pins over the 60 ps clock slew limit
+  behind a flop that the tree builder hung 132 um from its buffer (the tree
+  stage now moves such flops, 1f4d86c, not yet routed), and port skew
+  2.8 ps over its bound at 3 port registers;
 - the top's detailed routing, ECO, GDS, hand-off views and full sign-off.
-  Its timing after global route misses setup by 33.5 ps and hold by
-  154.8 ps at FF (3,123 endpoints before repair), since the routed clock
-  reaches its flops about 100 ps later than the tree's wire model estimates,
-  and hold repair was left out to carry the top to GDS in this pass. Its
-  first detailed-route pass, with signals still allowed on M1, left 51,968
-  markers, and the top's signals now start on M2 as the lane's do. Global
-  route on that setting cleared its overflow only in its last extra
-  iteration and missed setup by 2.3 ns before repair, on the load bus to
-  lanes 4 and 5, and by 138.9 ps after it (runs/top_route.rst);
+  Its detailed route on M2 to M7 (global route holding back a tenth of each
+  layer) went from 50,759 markers to 14,564 and then 13,386 in three passes
+  of about an hour each, and was stopped (runs/top_route.rst). Its global
+  route missed setup by 138.9 ps and hold by 159.0 ps, since the tree's
+  clock wire model (M6's figures) put the top's flops 98 ps earlier than
+  routing does; a probe found that the mean of M3's and M4's figures matches
+  routing within 20 ps. The top must in any case be built again on the
+  second lane's views;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
-  centre's arbitration without a register (-184 ps at the skid copies in
-  the merge centre and -177 ps at the north-west pair's queue gates before
-  repair at global route, in trial runs of the top's back end);
-- the own scripts at both levels (flat timing, SLVT share, utilisation and
-  channels, IR maps) need the top's sign-off run, and have not been run on
+  centre's arbitration without a register (-184 ps and -177 ps at the
+  skid copies before repair at global route, in trial runs of the top's
+  back end);
+- the own scripts at the top (flat timing, SLVT share, utilisation and
+  channels, IR maps) need the top's sign-off run and have not been run on
   the routed design;
-- the lane's cell count, 56% over the plan's estimate, and the top's, four
-  times its estimate (both under the sign-off size bar);
+- the lane's cell count, 56% over the plan's estimate after synthesis and
+  75% routed, and the top's, four times its estimate (both under the sign-off size bar);
 - four mutants that no port-level test can catch: the lane-4 preference of
   the north-west merge pair (the order of chunk nodes is free and neither
   lane can starve), the reset value of a lane's rotating bank priority, the
