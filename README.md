@@ -115,13 +115,15 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make lane-gds lane-views-final` | the lane to GDS through its ECO, and its hand-off views |
 | `make top-gds top-views` | the top to GDS through its ECO, on the lane's final views, and its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the scripts below |
+| `make LANE_DIR=build/X lane-gds lane-views-final`, `signoff run signoff/bvh_lane.toml -D lane=build/X --out build/signoff/X` | a lane built and judged in a folder of its own, leaving the lane that the top is built on alone |
 | `make flat-timing`, `make targets`, `make ir-maps` | flat timing across the hierarchy, SLVT share, utilisation and channels, and the IR maps of both levels, on the sign-off runs |
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
 | `make flat-timing-bad`, `make targets-bad`, `make ir-maps-bad`, `make xcheck-bad`, `make scan-shift-bad` | each script on a bad input, which it must reject |
 | `python3 model/make_cases.py --check` | the generated cases match their generator |
 
 Results go to `build/`, which is not kept in the repository. `make ci` on a
-clean clone of commit 99ae5d3 passed all 17 of its steps in 11 minutes with
+clean clone of commit ab36999 passed all 17 of its steps in 12 minutes with
 three threads for the flow and three jobs for sign-off. A full run of the
-lane to GDS takes about two hours on eight threads, most of it in detailed
-routing (43 minutes, 20 GB) and the ECO (18 minutes).
+lane to GDS takes about two hours on five to eight threads, most of it in
+detailed routing (40 minutes, 19 GB) and the two ECO rounds (48 minutes at
+five threads); the lane's sign-off takes 15 minutes with six jobs.
