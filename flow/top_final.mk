@@ -4,7 +4,7 @@ TOP_LANE_GDS ?= $(dir $(TOP_LANE_LEF))6_final.gds
 
 # settings by stage
 top_drt_settings = TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
-top_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=0 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
+top_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
 top_final_settings = TOP_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 # the routed top is timed with the lane views that its tree was balanced on

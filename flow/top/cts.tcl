@@ -39,8 +39,9 @@ foreach {corner lib_file} [list slow $::env(TOP_LANE_LIB_SLOW) fast $::env(TOP_L
   puts [format "cts: lane insertion delay at %s %.1f to %.1f ps" $corner $shortest $longest]
 }
 
-# the trunks are routed on M6 and M7, far below the platform's clock estimate of 51 ohm/um
-set_wire_rc -clock -layer M6
+# Global route reached the top's flops 100 ps later than M6's figures estimated, and hold came apart.
+# On the same tree, the mean of M3's and M4's figures gave the routed arrivals within 20 ps.
+set_wire_rc -clock -resistance 0.0283 -capacitance 0.172
 
 # The tree builder puts the lanes, the SRAMs and every clock gate on one macro tree and delays the
 # ungated registers to match, which left the top's registers spread over 800 ps. The lanes and the SRAMs
