@@ -189,3 +189,52 @@ lane's densest hold 77% and 27. The next top run holds back a quarter in
 global route (judged at global route and in the first detailed-route pass
 against these figures). Its database would in any case have been built
 again on the next lane views.
+Clock wire model
+----------------
+
+The tree stage estimates clock wires with one per-unit resistance and
+capacitance. To find the figures that match routing, the tree-stage
+database of this run (``build/bvh_builder/4_cts.odb``, scripts 0a2c96e, on
+the routed lane's final views) was timed again with placement parasitics
+under several clock wire models, in a session of its own with one thread
+(a probe script, not part of the flow). Arrivals are the clock's mean at
+the top's flops, taken midway between early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire model
+     - Flops at SS, min / mean / max (ps)
+     - Flops at FF, min / mean / max (ps)
+     - Hold WNS at FF (ps)
+   * - M6 (the tree's setting)
+     - 730.9 / 781.0 / 945.7
+     - 452.5 / 482.5 / 604.0
+     - -2.0
+   * - M5
+     - 765.5 / 821.9 / 1015.2
+     - 481.9 / 522.7 / 671.6
+     - -68.3
+   * - M4
+     - 788.8 / 851.1 / 1057.1
+     - 497.7 / 543.1 / 708.8
+     - -100.9
+   * - M3
+     - 815.6 / 892.8 / 1140.0
+     - 528.1 / 596.0 / 847.5
+     - -211.6
+   * - mean of M3 and M4 (0.0283 kohm/um, 0.172 fF/um)
+     - 801.0 / 870.3 / 1099.6
+     - 510.9 / 567.4 / 781.9
+     - -161.8
+   * - global route on M2 to M7 (51734f1), for comparison
+     - 819.5 / 879.1 / 1090.2
+     - 515.9 / 570.0 / 779.4
+     - -159.0
+
+The mean of M3's and M4's figures gives global route's arrivals within
+20 ps at both corners and its hold within 3 ps, where M6's figures put the
+flops 98 ps early. The tree script now uses those figures, so that the
+delay buffers it adds and the lanes' branch delay balance against the
+arrivals that routing gives, and hold repair is turned on again at global
+route and in the ECO. Neither has been run through routing yet.
