@@ -179,3 +179,13 @@ beside this table give the cause and fix of each.
      - 0
      - 43,861
      - lane_second_pass.rst
+   * - top on the second lane's views, scripts ``fc113ee``, a quarter held back in global route
+     - ``bvh_builder``
+     - global route, stopped with overflow
+     - +12.4 (tree)
+     - 0 (tree)
+     - -4.2 (tree)
+     - not cleared
+     - not routed
+     - 65,817 (tree)
+     - top_route.rst

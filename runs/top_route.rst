@@ -185,10 +185,9 @@ meets a via stack twice as often. The markers' places were not read, since
 the router writes its report only at the end. The top's cells are not
 denser than the lane's: in 10 um bins of the global-routed top, the
 densest hold 73% of cell area and 23 pins per square micron, where the
-lane's densest hold 77% and 27. The next top run holds back a quarter in
-global route (judged at global route and in the first detailed-route pass
-against these figures). Its database would in any case have been built
-again on the next lane views.
+lane's densest hold 77% and 27. A quarter held back was then tried in
+global route (below) and did not clear its overflow. The database would
+in any case have been built again on the next lane views.
 Clock wire model
 ----------------
 
@@ -238,3 +237,37 @@ flops 98 ps early. The tree script now uses those figures, so that the
 delay buffers it adds and the lanes' branch delay balance against the
 arrivals that routing gives, and hold repair is turned on again at global
 route and in the ECO. Neither has been run through routing yet.
+
+Second lane's views, new clock model, a quarter held back
+---------------------------------------------------------
+
+The top was built again from its floorplan on the second lane's final
+views (runs/lane_second_pass.rst), in a folder of its own, with the clock
+wire model above, hold repair on at global route, and a quarter of M2 to
+M7 held back in global route rather than a tenth (scripts fc113ee and that
+one setting; nine threads):
+
+.. code-block:: text
+
+   make -o build/bvh_lane/bvh_lane.lef ... top-grt THREADS=9     (build/bvh_lane linked to the second lane)
+
+   place: 50,225 cells, no setup violation
+   cts: lane insertion delay at slow 355.8 to 480.7 ps
+   cts: leaf round 0, flops 732.6 to 1042.4 ps, 95th percentile 920.0 ps
+   cts: 3755 delay buffers ahead of early leaves
+   cts: tree legalised, flops at 927.7 ps against the lanes' flops at 921.2 ps
+   tree stage: setup +12.4 ps, hold -4.2 ps (TNS -6.4 ps), 65,817 cells
+
+With the clock model that matches routing, the tree sees the top's flops
+spread from 733 to 1,042 ps before its delay buffers, and it adds 3,755
+of them (1,419 with M6's figures), so the tree stage has 5,221 more cells
+than before. Global route then did not clear its overflow in 30 extra
+iterations; the router took the non-default rule off clock nets and began
+again, three times (13 nets: the root, the lane skids' gated clocks for
+lanes 4 and 5, gate copies in the north load path and in the merge pair of
+lanes 4 and 5, and delay-buffer nets), and the run was stopped after 80
+minutes. The two changes were made together, so this run does not say how
+much of the overflow each brings. The held-back share is set back to a
+tenth, and the clock model and hold repair stay. The next top run needs
+the congestion map read around those clock nets, and a tree that spreads
+the flops less before its delay buffers.
