@@ -21,8 +21,9 @@ the fixes its first sign-off asked for, and its full sign-off on that build
 fails four items by small margins, all listed with their causes in
 signoff/pending; its IR drop now passes. The top has been carried through
 global route and three detailed-route passes on the first lane's views;
-that route stopped converging and was stopped, so the top has no routed
-database, GDS or full sign-off yet. Figures come from the runs named in the
+that route stopped converging and was stopped, and a first build on the
+second lane's views stopped in global route with overflow, so the top has
+no routed database, GDS or full sign-off yet. Figures come from the runs named in the
 last column, whose records are in runs/. The lane's figures come from its
 second build (scripts of commit 7cf4374, built before the tree change of
 1f4d86c; runs/lane_second_pass.rst), the top's from the runs at commits
@@ -80,8 +81,12 @@ Open:
   route missed setup by 138.9 ps and hold by 159.0 ps, since the tree's
   clock wire model (M6's figures) put the top's flops 98 ps earlier than
   routing does; a probe found that the mean of M3's and M4's figures matches
-  routing within 20 ps. The top must in any case be built again on the
-  second lane's views;
+  routing within 20 ps, and the tree now uses them, with hold repair on
+  again. Built on the second lane's views with that model, the tree stage
+  met setup (+12.4 ps) and missed hold by 4.2 ps, but added 3,755 delay
+  buffers (65,817 cells), and global route with a quarter of each layer
+  held back did not clear its overflow around the clock nets and was
+  stopped; the share stays at a tenth;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
   centre's arbitration without a register (-184 ps and -177 ps at the
