@@ -38,7 +38,7 @@ second build (scripts of commit 7cf4374, built before the tree change of
 | clock slew and port skew | 60 ps; 58.8 ps at the lane's ports | lane 4 clock pins, worst 173 ps; port skew 61.6 ps at 3 registers (sign-off) | runs/lane_second_pass.rst |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,861 routed | lane sign-off, size; runs/lane_second_pass.rst |
 | top cells | ceiling 30,000, about 15,000 estimated | 39,348 after synthesis (39,193 without buffers and ties, 45,000 allowed by the size check), 50,239 placed, 61,917 at global route | top sign-off, size; runs/top_route.rst |
-| lane utilisation | 53% | 53.1% placed, 54.4% routed | lane placement and final reports |
+| lane utilisation | 53% | 53.1% placed (first lane), 54.4% routed (second lane) | lane placement and final reports |
 | channels between lanes | at most 12 um | 10.368 um | floorplan check |
 | SLVT share | at most 32% of cells on each level | lane 1.6% routed (first lane's final netlist), top 0.0% placed | lane final netlist, top placement report |
 | static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.389%, VSS 0.383% (sign-off, 29.2 mW); top not yet analysed on its routed grid | runs/lane_second_pass.rst |
