@@ -189,3 +189,13 @@ beside this table give the cause and fix of each.
      - not routed
      - 65,817 (tree)
      - top_route.rst
+   * - the same tree stage, scripts ``e596f3f``, a tenth held back in global route
+     - ``bvh_builder``
+     - global route, stopped with overflow
+     - 
+     - 
+     - 
+     - not cleared
+     - not routed
+     - 65,817 (tree)
+     - top_route.rst

@@ -266,8 +266,14 @@ iterations; the router took the non-default rule off clock nets and began
 again, three times (13 nets: the root, the lane skids' gated clocks for
 lanes 4 and 5, gate copies in the north load path and in the merge pair of
 lanes 4 and 5, and delay-buffer nets), and the run was stopped after 80
-minutes. The two changes were made together, so this run does not say how
-much of the overflow each brings. The held-back share is set back to a
-tenth, and the clock model and hold repair stay. The next top run needs
-the congestion map read around those clock nets, and a tree that spreads
-the flops less before its delay buffers.
+minutes. The two changes were made together, so global route was run once more
+on the same tree-stage database with a tenth held back (fourteen threads,
+scripts e596f3f). It did not clear its overflow in 30 extra iterations
+either, took the rule off another gate copy's clock net
+(``clknet_0_u_load_east1.u_gate.u_icg_copy2_gclk``) and began again, and
+was stopped after 20 minutes. The overflow therefore comes with the new
+tree and its 3,755 delay buffers, not with the held-back share. The share
+stays at a tenth, and the clock model and hold repair stay. The next top
+run needs the congestion map read around those clock nets, and a tree that
+spreads the flops less before its delay buffers, so that it needs far
+fewer of them.

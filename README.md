@@ -84,9 +84,9 @@ Open:
   routing within 20 ps, and the tree now uses them, with hold repair on
   again. Built on the second lane's views with that model, the tree stage
   met setup (+12.4 ps) and missed hold by 4.2 ps, but added 3,755 delay
-  buffers (65,817 cells), and global route with a quarter of each layer
-  held back did not clear its overflow around the clock nets and was
-  stopped; the share stays at a tenth;
+  buffers (65,817 cells), and global route did not clear its overflow
+  around the clock nets, with a quarter of each layer held back or a
+  tenth, and was stopped; the tree needs far fewer delay buffers;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
   centre's arbitration without a register (-184 ps and -177 ps at the
