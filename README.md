@@ -127,7 +127,7 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `python3 model/make_cases.py --check` | the generated cases match their generator |
 
 Results go to `build/`, which is not kept in the repository. `make ci` on a
-clean clone of commit ab36999 passed all 17 of its steps in 12 minutes with
+clean clone of commit cde29d4 passed all 17 of its steps in 13 minutes with
 three threads for the flow and three jobs for sign-off. A full run of the
 lane to GDS takes about two hours on five to eight threads, most of it in
 detailed routing (40 minutes, 19 GB) and the two ECO rounds (48 minutes at
