@@ -172,15 +172,23 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/stamps/drt.sha
 $(LANE_DIR)/stamps/eco.sha: $(LANE_DIR)/5_route.odb $(LANE_SDC) flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_eco_settings))
 
+# one ECO round, run again while its router stops with DRT-1231 at pins that the round then lists
+lane_eco = rm -f $(LANE_DIR)/reports/$(2)_access.txt; \
+	for try in 1 2 3; do \
+	  $(lane_env) $(lane_eco_settings) ECO_INPUT=$(1) ECO_LOG=$(LANE_DIR)/logs/$(2).log \
+	    ECO_ACCESS=$(LANE_DIR)/reports/$(2)_access.txt \
+	    $(TIMED) $(LANE_DIR)/logs/$(2).time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/$(2).log 2>&1 && break; \
+	  if [ $$try -eq 3 ] || ! grep -q DRT-1231 $(LANE_DIR)/logs/$(2).log; then tail -20 $(LANE_DIR)/logs/$(2).log; exit 1; fi; \
+	  cp $(LANE_DIR)/logs/$(2).log $(LANE_DIR)/logs/$(2)_try$$try.log; \
+	done
+
 # Each round after the first repairs what the one before moved when it routed its nets again: after one round
 # the bank clock trunks came back on other layers and left a bank input 19.4 ps short of hold at FF
 $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/stamps/eco.sha
 	$(lane_openroad) EXTRACT_DB=$(LANE_DIR)/5_route.odb EXTRACT_SPEF=$(LANE_DIR)/5_route.spef \
 	  $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_3_extract.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/5_3_extract.log; exit 1; }
-	$(lane_env) $(lane_eco_settings) ECO_INPUT=5_route \
-	  $(TIMED) $(LANE_DIR)/logs/5_3_eco.time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/5_3_eco.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/5_3_eco.log; exit 1; }
+	@$(call lane_eco,5_route,5_3_eco)
 	@cat $(LANE_DIR)/reports/eco_summary_before.txt
 	@grep '^eco:' $(LANE_DIR)/logs/5_3_eco.log
 	@for round in $$(seq 2 $(LANE_ECO_ROUNDS)); do \
@@ -189,9 +197,7 @@ $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/stamps/eco.sha
 	  $(lane_env) EXTRACT_DB=$(LANE_DIR)/$$input.odb EXTRACT_SPEF=$(LANE_DIR)/$$input.spef \
 	    $(OPENROAD) flow/common/extract.tcl > $(LANE_DIR)/logs/5_3_extract_$$round.log 2>&1 \
 	    || { tail -20 $(LANE_DIR)/logs/5_3_extract_$$round.log; exit 1; }; \
-	  $(lane_env) $(lane_eco_settings) ECO_INPUT=$$input \
-	    $(TIMED) $(LANE_DIR)/logs/5_3_eco_$$round.time $(OPENROAD) flow/lane/eco.tcl > $(LANE_DIR)/logs/5_3_eco_$$round.log 2>&1 \
-	    || { tail -20 $(LANE_DIR)/logs/5_3_eco_$$round.log; exit 1; }; \
+	  $(call lane_eco,$$input,5_3_eco_$${round}); \
 	  echo "round $$round"; cat $(LANE_DIR)/reports/eco_summary_before.txt; grep '^eco:' $(LANE_DIR)/logs/5_3_eco_$$round.log; \
 	done
 

@@ -421,3 +421,51 @@ buffers each) to the arrival of the branch they replace; the registers
 east of the lane end at 1,067 ps rather than 1,209 ps. The worst hold
 misses at the tree stage are between registers of the top's own logic and
 were not read further. Neither tree has been routed yet.
+
+The landed tree at global route
+-------------------------------
+
+The top was then built again from its floorplan in build/top_v3 with the
+landed scripts (commit 5c3c8e5, both tree changes above) on the second
+lane's views, eight threads, through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (build/top_v3, scripts 5c3c8e5)
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS / TNS at FF (ps)
+     - Slew violations
+     - Cells
+   * - clock tree
+     - -51.4 / -357
+     - -137.9 / -1,761
+     - 192
+     - 66,719
+   * - global route, before repair
+     - -722.7 / -211,499
+     - -161.3 / -92,804
+     - 2,319
+     - 66,719
+   * - global route
+     - -135.3 / -21,651
+     - -27.2 / -1,394
+     - 361
+     - 70,633
+
+Global route cleared its overflow in 13 extra iterations again; the stage
+took 76 minutes (4,576 s). Against build/top_v2 it ends 45 ps better in
+setup and 19.6 ps better in hold, with 117 more slew misses. The routed
+clock reaches the top's flops between 812.8 and 1,203.7 ps at slow (mean
+967.4 ps). The worst setup paths all end at lane inputs: a flop under a
+copy of the north load port's clock gate (``_68708_``, clocked at
+1,063 ps) drives lane 5's ``ld_data[376]`` through nine repeaters, two of
+which take 138 and 153 ps, and the lane pin sees a slew of 525 ps, at
+which the lane's view asks 212.9 ps of setup. The worst slew misses are
+at the inputs of repeaters that repair_design placed on nets crossing
+the lane rows (``wire36475/A`` at 1,000 ps, ``wire36345/A`` at 766 ps).
+Both point at long nets over the lanes without room for repeaters under
+them; where those nets run and on which layers was not read in this run.
+Detailed routing was started on this database at once (eight threads),
+since no other change was ready to judge and a full pass to GDS and
+sign-off was the aim.

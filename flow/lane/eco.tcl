@@ -19,45 +19,51 @@ foreach corner {slow fast} { read_spef -corner $corner $out/$::env(ECO_INPUT).sp
 # slew is repaired to a tenth inside the Liberty limit, since every net that the repair touches is routed again
 set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 
-# The router can stop with DRT-1231 when it rips up a net that the ECO left alone at a pin beside a new or moved
-# cell, as it did at u_loader/pending_box[190]_reg/SI in the first round on build/lane_v2. The nets of every cell
-# within 2 um of such a cell then lose their wires too, and the router runs again
-if {[catch {source [file dirname [info script]]/../common/eco.tcl} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-
-  # cells in bins of 4 um, to find those within 2 um of each new or moved one
-  set bin [ord::microns_to_dbu 4.0]
-  set reach [ord::microns_to_dbu 2.0]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-  }
+# The router can stop with DRT-1231, a pin without an access point, when it rips up a net that the ECO left alone,
+# as at u_loader/pending_box[190]_reg/SI in the first round on build/lane_v2, where no cell had moved. A session
+# that stops so lists the pins in a file and fails, and make runs the round again. The nets of each listed cell,
+# and of every cell within 1 um of it but clock nets, then lose their wires before the repair, so that the router
+# takes them from its first pass. Routed again in the session that had stopped, 210 violations stayed through
+# 60 passes
+if {[file exists $::env(ECO_ACCESS)]} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 1.0]
   set cleared [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set handle [open $::env(ECO_ACCESS)]
+  foreach pin [split [string trim [read $handle]] \n] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} continue
+    set own [[$inst findITerm [file tail $pin]] getNet]
+    if {$own ne "NULL"} { dict set cleared [$own getName] $own }
     set box [$inst getBBox]
-    foreach i {-1 0 1} {
-      foreach j {-1 0 1} {
-        set key [list [expr {[$box xMin] / $bin + $i}] [expr {[$box yMin] / $bin + $j}]]
-        if {![dict exists $bins $key]} continue
-        foreach neighbour [dict get $bins $key] {
-          set other [$neighbour getBBox]
-          if {[$other xMin] > [$box xMax] + $reach || [$other xMax] < [$box xMin] - $reach} continue
-          if {[$other yMin] > [$box yMax] + $reach || [$other yMax] < [$box yMin] - $reach} continue
-          foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} { dict set cleared [$net getName] $net }
-          }
-        }
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if {[$other xMin] > [$box xMax] + $reach || [$other xMax] < [$box xMin] - $reach} continue
+      if {[$other yMin] > [$box yMax] + $reach || [$other yMax] < [$box yMin] - $reach} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set cleared [$net getName] $net
       }
     }
   }
-  foreach net [dict values $cleared] { odb::dbWire_destroy [$net getWire] }
-  puts "eco: DRT-1231, [dict size $cleared] more nets beside new and moved cells routed again"
-  detailed_route -droute_end_iter $::env(ECO_DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1
-  write_db $out/5_3_eco.odb
+  close $handle
+  foreach net [dict values $cleared] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [dict size $cleared] nets beside pins without access point routed again"
+}
+
+if {[catch {source [file dirname [info script]]/../common/eco.tcl} message]} {
+  if {[string match *DRT-1231* $message]} {
+    set handle [open $::env(ECO_LOG)]
+    set output [read $handle]
+    close $handle
+    set list [open $::env(ECO_ACCESS) a]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      puts $list $pin
+    }
+    close $list
+  }
+  error $message
 }
