@@ -4,7 +4,9 @@ TOP_LANE_GDS ?= $(dir $(TOP_LANE_LEF))6_final.gds
 
 # settings by stage
 top_drt_settings = TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
-top_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
+# TOP_ECO = 0 takes the routed database through unchanged, for a first pass whose misses sign-off is to list
+TOP_ECO ?= 1
+top_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO)
 top_final_settings = TOP_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 # the routed top is timed with the lane views that its tree was balanced on
@@ -32,18 +34,30 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/drt.sha
 
 # ECO on the routed top: repair on extracted parasitics, and the touched nets routed again
 $(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(TOP_TREE_LANE_LIB_SLOW) $(TOP_TREE_LANE_LIB_FAST) $(TOP_SDC) \
-    flow/top/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/platform.tcl FORCE
+    flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_access.tcl flow/common/extract.tcl flow/common/platform.tcl FORCE
 	$(call content_stamp,$(top_eco_settings))
 
 $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
+ifeq ($(TOP_ECO),0)
+	@mkdir -p $(TOP_OUT)/reports
+	cp $(TOP_OUT)/5_route.odb $@
+	@echo "eco: none, the routed database taken through (TOP_ECO=0)" | tee $(TOP_OUT)/reports/eco_summary_before.txt
+else
 	$(TOP_FINAL_OPENROAD) EXTRACT_DB=$(TOP_OUT)/5_route.odb EXTRACT_SPEF=$(TOP_OUT)/5_route.spef \
 	  openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl > $(TOP_OUT)/logs/5_3_extract.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/5_3_extract.log; exit 1; }
-	$(TOP_FINAL_ENV) $(top_eco_settings) $(TIMED) $(TOP_OUT)/logs/5_3_eco.time \
-	  openroad -no_init -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_OUT)/logs/5_3_eco.log 2>&1 \
-	  || { tail -20 $(TOP_OUT)/logs/5_3_eco.log; exit 1; }
+	@rm -f $(TOP_OUT)/reports/5_3_eco_access.txt
+	@# run again, up to three times, while the router stops with DRT-1231 at pins that the session then lists
+	@for try in 1 2 3; do \
+	  $(TOP_FINAL_ENV) $(top_eco_settings) ECO_LOG=$(TOP_OUT)/logs/5_3_eco.log ECO_ACCESS=$(TOP_OUT)/reports/5_3_eco_access.txt \
+	    $(TIMED) $(TOP_OUT)/logs/5_3_eco.time \
+	    openroad -no_init -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_OUT)/logs/5_3_eco.log 2>&1 && break; \
+	  if [ $$try -eq 3 ] || ! grep -q DRT-1231 $(TOP_OUT)/logs/5_3_eco.log; then tail -20 $(TOP_OUT)/logs/5_3_eco.log; exit 1; fi; \
+	  cp $(TOP_OUT)/logs/5_3_eco.log $(TOP_OUT)/logs/5_3_eco_try$$try.log; \
+	done
 	@cat $(TOP_OUT)/reports/eco_summary_before.txt
 	@grep '^eco:' $(TOP_OUT)/logs/5_3_eco.log
+endif
 
 # fill, supplies, final database, DEF, netlist, SDC and parasitics
 $(TOP_STAMPS)/final.sha: $(TOP_OUT)/5_3_eco.odb $(TOP_TREE_LANE_LIB_SLOW) $(TOP_TREE_LANE_LIB_FAST) $(TOP_SDC) \

@@ -16,4 +16,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # parasitics of the routed wires, extracted in a session before this one
 foreach corner {slow fast} { read_spef -corner $corner $out/5_route.spef }
 
-source flow/common/eco.tcl
+source flow/common/eco_access.tcl
+eco_access_clear
+eco_access_run flow/common/eco.tcl
