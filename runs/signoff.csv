@@ -3,15 +3,15 @@ bvh_lane,bench_cycles,3869
 bvh_lane,bench_prims_per_cycle,1.93
 bvh_lane,bench_steady_end_ns,3419.8
 bvh_lane,bench_steady_start_ns,422.2
-bvh_lane,cell_area_um2,5173.93
+bvh_lane,cell_area_um2,5099.38
 bvh_lane,core_area_um2,32533.2
 bvh_lane,die_area_um2,33323.6
 bvh_lane,excepted_endpoints,0
 bvh_lane,exceptions,2
-bvh_lane,hold_slack_ns,0.009315
+bvh_lane,hold_slack_ns,0.010015
 bvh_lane,period_ns,1.176
-bvh_lane,power_mw,29.1587
-bvh_lane,setup_slack_ns,-1.6e-05
+bvh_lane,power_mw,29.1211
+bvh_lane,setup_slack_ns,0.009937
 bvh_lane,synth_cells,38929
 bvh_lane,timed_endpoints,19462
-bvh_lane,wire_length_um,587478
+bvh_lane,wire_length_um,584983
