@@ -469,3 +469,30 @@ them; where those nets run and on which layers was not read in this run.
 Detailed routing was started on this database at once (eight threads),
 since no other change was ready to judge and a full pass to GDS and
 sign-off was the aim.
+
+Where the slow crossing nets run (probe on build/top_v3)
+-------------------------------------------------------
+
+A probe read the global route's guides of the worst slew nets. Lane
+rows stand at y = 60.5 to 267.8 um and 337.0 to 544.3 um, and the lane's
+abstract blocks M1 to M6 over its whole outline, so over a lane only M7 is
+free. ``net38908`` (``wire38919/Y`` at 99.2, 58.2 um to ``wire36475/A`` at
+96.6, 270.9 um) runs along the channel between lanes 0 and 1 on M3 at
+x = 171 um for 207 um, and ``net38845`` up the west margin on M3 at
+x = 4 um for 166 um; M3 is the most resistive of the routing layers, and
+the receivers see 1,000 and 766 ps. The grt stage marks nets that run at
+least 40 um up the west part of the lane row as clock nets while it routes,
+which holds them to M4 to M7 (a sample of 50 such nets has no M3 wire), and
+both nets existed at the tree stage with pins that meet that rule. The
+probe also found ``net51773``, made by global route's repair from a marked
+net, still typed CLOCK in the stage's database: repair copies the type to
+the new half, and the stage sets back only the nets that it marked.
+
+A trial in build/top_v4 (tree-stage database of build/top_v3, six
+threads) marked crossing nets again after each repair, before each
+incremental route. It found none to mark after either repair and
+reproduced build/top_v3's figures exactly (-135.3 ps setup, -27.2 ps hold,
+361 slew misses, 70,633 cells), so the change was not kept. Why the two
+nets above left M4 to M7 was not found: the incremental routes after
+repair may not keep the clock range for a net that they route again,
+which was not tested.

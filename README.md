@@ -16,34 +16,31 @@ notes).
 
 ## Targets and results
 
-Nothing below is signed off. The lane has been built a second time with
-the fixes its first sign-off asked for, and its full sign-off on that build
-fails four items by small margins, all listed with their causes in
-signoff/pending; its IR drop now passes. The top has been built again on
-the second lane's views (build/top_v2, scripts of commit 51a9c97): its
-global route now ends with no overflow, with setup missed by 180.3 ps and
-hold by 46.8 ps, and its detailed route left 10,592 markers after two
-passes; the top has no routed database, GDS or full sign-off yet. Figures come from the runs named in the
-last column, whose records are in runs/. The lane's figures come from its
-second build (scripts of commit 7cf4374, built before the tree change of
-1f4d86c; runs/lane_second_pass.rst); the lane scripts now committed
-(7811d35) made the third build, which has not been signed off. The top's
-figures come from the run of 51a9c97 (runs/top_route.rst); its tree
-changes after that (5c0d961, 830fe53) were judged at the tree stage only.
+The lane is signed off: its third build (build/lane_v2, scripts of commit
+498498e) gives SIGNOFF PASS bvh_lane, with every check passed, DRC and LVS
+included (runs/lane_third_pass.rst). The top is not signed off. It was
+built again on the second lane's views with the landed tree (build/top_v3,
+scripts of commit 5c3c8e5; the third lane's abstract is the same file, and
+its clock arrives within 5 ps of the second's): global route ends with no
+overflow, setup missed by 135.3 ps and hold by 27.2 ps, and its detailed
+route went from 49,743 markers after its first pass to 216 after its seventh (runs/top_route.rst). The top has no GDS or
+full sign-off yet. Figures come from the runs named in the last column,
+whose records are in runs/; the lane's come from its third build and its
+sign-off, the top's from build/top_v3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane -0.016 ps at one endpoint (sign-off); top -180.3 ps at global route (51a9c97), the reset to lane 4 and clock-gate enables | runs/lane_second_pass.rst, runs/top_route.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane met (sign-off, +9.3 ps in the flow); top -46.8 ps at global route (51a9c97) | runs/lane_second_pass.rst, runs/top_route.rst |
-| slew | Liberty limits (320 ps) | lane 21 pins at FF, worst 333 ps, none at SS (sign-off); top 244 pins at global route (51a9c97) | runs/lane_second_pass.rst, runs/top_route.rst |
-| clock slew and port skew | 60 ps; 58.8 ps at the lane's ports | lane 4 clock pins, worst 173 ps; port skew 61.6 ps at 3 registers (sign-off) | runs/lane_second_pass.rst |
-| lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,861 routed | lane sign-off, size; runs/lane_second_pass.rst |
-| top cells | ceiling 30,000, about 15,000 estimated | 39,348 after synthesis (39,193 without buffers and ties, 45,000 allowed by the size check), 67,997 after the tree and 70,881 at global route (51a9c97) | top sign-off, size; runs/top_route.rst |
-| lane utilisation | 53% | 53.1% placed (first lane), 54.4% routed (second lane) | lane placement and final reports |
-| channels between lanes | at most 12 um | 10.368 um | floorplan check |
-| SLVT share | at most 32% of cells on each level | lane 1.6% routed (first lane's final netlist), top 0.0% placed | lane final netlist, top placement report |
-| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.389%, VSS 0.383% (sign-off, 29.2 mW); top not yet analysed on its routed grid | runs/lane_second_pass.rst |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -135.3 ps at global route (build/top_v3), lane inputs behind long nets over the lane rows | runs/lane_third_pass.rst, runs/top_route.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -27.2 ps at global route (build/top_v3) | runs/lane_third_pass.rst, runs/top_route.rst |
+| slew | Liberty limits (320 ps) | lane met, worst 315.7 ps at FF (sign-off); top 361 pins at global route (build/top_v3), worst 1,000 ps | runs/lane_third_pass.rst, runs/top_route.rst |
+| clock slew and port skew | 60 ps; 58.8 ps at the lane's ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off) | runs/lane_third_pass.rst |
+| lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed (third build) | lane sign-off, size; runs/lane_third_pass.rst |
+| top cells | ceiling 30,000, about 15,000 estimated | 39,348 after synthesis (39,193 without buffers and ties, 45,000 allowed by the size check), 66,719 after the tree and 70,633 at global route (build/top_v3) | top sign-off, size; runs/top_route.rst |
+| lane utilisation | 53% | 53.07% placed, 54.2% routed (third build) | `make targets` on build/lane_v2; lane final report |
+| channels between lanes | at most 12 um | 10.368 um | `make targets` on build/top_v3 at global route |
+| SLVT share | at most 32% of cells on each level | lane 1.7% routed (third build), top 2.7% at global route (build/top_v3) | `make targets` on build/lane_v2/6_final.odb and build/top_v3/5_1_grt.odb |
+| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top not yet analysed on its routed grid | runs/lane_third_pass.rst |
 | RTL line and branch coverage | 90% | 99.5% lines, 99.4% branches | lane sign-off, coverage |
 | mutants caught | 85% of all, 70% of control | lane 30 of 30 and 19 of 20 at sign-off | lane sign-off, mutants |
 
@@ -60,52 +57,42 @@ Closed:
   or failing test that asks for it;
 - the testbench with twelve runs at each level, with coverage in CI;
 - the lane from synthesis to GDS and hand-off views (LEF, Liberty at SS, TT
-  and FF, netlist, SPEF, SDC), twice, with no router marker, and its full
-  sign-off on each build. On the second build, DRC, LVS, equivalence,
-  gate-level simulation, crossings, coverage, mutants, hold at every corner
-  and the IR drop pass;
+  and FF, netlist, SPEF, SDC), three times, with no router marker; its
+  third build (498498e, build/lane_v2) is signed off: SIGNOFF PASS
+  bvh_lane, every check passed (runs/lane_third_pass.rst,
+  runs/reports/lane_third_signoff.txt);
 - the four-state reset check in Icarus, and the scan shift simulation
-  through the four chains of both routed lanes;
+  through the four chains of every routed lane's final netlist (build/lane_v2
+  included: 932 or 933 flops a chain, PASS);
 - the top's floorplan, bump map, grid, placement, clock tree and a
   global route with no overflow.
 
 Open:
 
-- the lane's four sign-off misses on its second build (signoff/pending):
-  setup by 0.016 ps at one clock-gate enable, 21 pins up to 13 ps over the
-  slew limit at FF behind one repair buffer, 4 clock pins over the 60 ps
-  clock slew limit behind a flop that the tree builder hung 132 um from its
-  buffer, and port skew 2.8 ps over its bound at 3 port registers. A third
-  build with fixes for all four (7811d35; build/lane_v2) gives port skew
-  34.4 ps and clock pin slew 30.6 ps at its tree stage and routes with no
-  marker; its ECO, final database and sign-off were not reached
-  (runs/lane_third_pass.rst);
 - the top's detailed routing, ECO, GDS, hand-off views and full sign-off.
-  Global route found its overflow of the previous builds over lane 3,
-  where nets from logic in the channel between lanes 2 and 3, and two
-  branches of the register tree, ran sideways over the lane. With the
-  channels kept free of logic, those branches taken round the lane, the
-  gates' tree delayed at its root (170 leaf delay buffers, against 3,755)
-  and M5 supply pairs every 10.8 um (51a9c97), global route clears its
-  overflow in 13 iterations, but the tree leaves the top's flops spread
-  from 918 to 1,209 ps, and global route misses setup by 180.3 ps (the
-  reset synchroniser on a late leaf, to lane 4) and hold by 46.8 ps
-  (runs/top_route.rst). Its detailed route's first two passes left
-  44,014 and 10,592 markers (50,759 and 14,564 on the build before), and
-  the run was stopped in its third pass at the end of the session. Two later tree changes, judged at the tree stage only, clock
-  the reset synchronisers 150 ps ahead of the flops' mean and feed the
-  registers east of lane 3 by a chain of their own (5c0d961, 830fe53):
-  setup -51.4 ps, 96 flops after 1,100 ps against 840; not yet routed;
+  The top built again with the landed tree (5c3c8e5, build/top_v3) routes
+  globally with no overflow, at -135.3 ps setup, -27.2 ps hold and 361
+  slew misses (runs/top_route.rst). Its worst paths end at lane inputs
+  behind nets that cross the lane rows: a probe found two such nets
+  routed 166 and 207 um up a channel and the west margin on M3 rather than
+  over the lane on M7, and a repair net left typed as a clock net; a trial
+  that marked repair's new nets changed nothing, and the cause is not
+  found. Its detailed route (eight threads) went from 49,743 markers after
+  its first pass to 216 after its seventh and was still running when this
+  was written;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
   centre's arbitration without a register (-184 ps and -177 ps at the
   skid copies before repair at global route, in trial runs of the top's
   back end);
-- the own scripts at the top (flat timing, SLVT share, utilisation and
-  channels, IR maps) need the top's sign-off run and have not been run on
-  the routed design;
+- the own scripts at the top: flat timing, the IR maps and the scan shift
+  through the top's chains need the top's final netlist and sign-off run
+  and have not been run on the routed design; SLVT share, utilisation and
+  channels were measured on the third lane's final database and the top's
+  global route (`make targets`, all met);
 - the lane's cell count, 56% over the plan's estimate after synthesis and
-  75% routed, and the top's, four times its estimate (both under the sign-off size bar);
+  72% routed (third build), and the top's, 4.7 times its estimate at global
+  route; synthesis of both is under the sign-off size bar;
 - four mutants that no port-level test can catch: the lane-4 preference of
   the north-west merge pair (the order of chunk nodes is free and neither
   lane can starve), the reset value of a lane's rotating bank priority, the
@@ -128,6 +115,8 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make lane-place`, `make top-place` | the flow of each level through placement |
 | `make lane-gds lane-views-final` | the lane to GDS through its ECO, and its hand-off views |
 | `make top-gds top-views` | the top to GDS through its ECO, on the lane's final views, and its hand-off views |
+| `make TOP_ECO=0 ... top-gds` | the top to GDS with the routed database taken through unchanged, for a first pass that sign-off is to judge |
+| `make -o build/Y/5_route.odb ... top-gds` | the later stages of a top folder without rebuilding what its stamps name, for example after a lane view of the same content under another folder |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the scripts below |
 | `make LANE_DIR=build/X lane-gds lane-views-final`, `signoff run signoff/bvh_lane.toml -D lane=build/X --out build/signoff/X` | a lane built and judged in a folder of its own, leaving the lane that the top is built on alone |
 | `make TOP_OUT=build/Y TOP_LANE_LEF=build/X/bvh_lane.lef TOP_LANE_LIB_SLOW=build/X/bvh_lane_place_slow.lib TOP_LANE_LIB_FAST=build/X/bvh_lane_place_fast.lib TOP_TREE_LANE_LIB_SLOW=build/X/bvh_lane_slow.lib TOP_TREE_LANE_LIB_FAST=build/X/bvh_lane_fast.lib top-grt` | the top built in a folder of its own on the views of the lane in build/X (build/top_v2 was built so on build/lane_v1) |
