@@ -492,7 +492,13 @@ A trial in build/top_v4 (tree-stage database of build/top_v3, six
 threads) marked crossing nets again after each repair, before each
 incremental route. It found none to mark after either repair and
 reproduced build/top_v3's figures exactly (-135.3 ps setup, -27.2 ps hold,
-361 slew misses, 70,633 cells), so the change was not kept. Why the two
-nets above left M4 to M7 was not found: the incremental routes after
-repair may not keep the clock range for a net that they route again,
-which was not tested.
+361 slew misses, 70,633 cells), so the change was not kept. A second probe
+(the stage's script with reports of the two nets' guides, on the same
+tree-stage database, stopped after the first repair) then showed both nets
+marked and typed CLOCK before routing, routed on M4 to M7 by the first
+global route (``net38908``: 234 um on M7, 159 on M6, 25 on M5) and still
+on M4 to M7 after repair_design and its incremental route, split by a new
+buffer. Their M3 routes therefore come later in the stage, in the timing
+and hold repairs or the incremental route after them; the stage's own log
+shows repair_timing removing 56 buffers there, which would join the split
+net again. That last step was not probed.

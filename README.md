@@ -75,9 +75,11 @@ Open:
   slew misses (runs/top_route.rst). Its worst paths end at lane inputs
   behind nets that cross the lane rows: a probe found two such nets
   routed 166 and 207 um up a channel and the west margin on M3 rather than
-  over the lane on M7, and a repair net left typed as a clock net; a trial
-  that marked repair's new nets changed nothing, and the cause is not
-  found. Its detailed route (eight threads) went from 49,743 markers after
+  over the lane on M7, and a repair net left typed as a clock net. A probe
+  showed both nets on M4 to M7 after the first route and after
+  repair_design, so they leave it in the timing and hold repairs or the
+  incremental route after them; a trial that marked repair's new nets
+  changed nothing. Its detailed route (eight threads) went from 49,743 markers after
   its first pass to 216 after its seventh and was still running when this
   was written;
 - a candidate RTL change after freeze, with its report: the skid's main
