@@ -209,13 +209,24 @@ beside this table give the cause and fix of each.
      - 10,592 after two passes
      - 70,881
      - top_route.rst
-   * - lane third build, scripts of the next commit (``build/lane_v2``)
+   * - lane third build, scripts ``498498e`` (``build/lane_v2``)
      - ``bvh_lane``
-     - ECO, first round (not finished)
-     - -12.0 (detailed route)
-     - -29.9
-     - +0.9
+     - sign-off: SIGNOFF PASS
+     - +9.9 (sign-off)
      - 0
-     - 0 after detailed route
-     - 
+     - +10.0
+     - 0
+     - 0
+     - 43,117
      - lane_third_pass.rst
+   * - top on the landed tree, scripts ``5c3c8e5`` (``build/top_v3``)
+     - ``bvh_builder``
+     - detailed route, running at 15 markers after 13 passes
+     - -135.3 (global route)
+     - -21,650.7
+     - -27.2
+     - 0
+     - 15 after 13 passes
+     - 70,633
+     - top_route.rst
+

@@ -466,7 +466,9 @@ at the inputs of repeaters that repair_design placed on nets crossing
 the lane rows (``wire36475/A`` at 1,000 ps, ``wire36345/A`` at 766 ps).
 Both point at long nets over the lanes without room for repeaters under
 them; where those nets run and on which layers was not read in this run.
-Detailed routing was started on this database at once (eight threads),
+The worst path, the stage's summary and congestion, and the worst slew
+pins are excerpted in runs/reports/top_v3_grt.txt. Detailed routing was
+started on this database at once (eight threads),
 since no other change was ready to judge and a full pass to GDS and
 sign-off was the aim.
 
@@ -502,3 +504,48 @@ buffer. Their M3 routes therefore come later in the stage, in the timing
 and hold repairs or the incremental route after them; the stage's own log
 shows repair_timing removing 56 buffers there, which would join the split
 net again. That last step was not probed.
+
+Detailed route of build/top_v3
+------------------------------
+
+Detailed routing of build/top_v3's global route (eight threads, beside the
+lane's ECO and sign-off and the trials above; 17.8 GB at its peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+     - Minutes
+   * - 0
+     - 49,743
+     - 51
+   * - 1
+     - 12,703
+     - 62
+   * - 2
+     - 11,468
+     - 38
+   * - 3
+     - 1,798
+     - 34
+   * - 4
+     - 504
+     - 15
+   * - 5 to 8
+     - 299, 216, 156, 92
+     - 11, 6, 11, 9
+   * - 9 to 12
+     - 58, 29, 15, 15
+     - 24, 10, 2, 5
+
+The fourteenth pass was still running, with 15 markers, when this was
+written, and the router goes on to its 64th pass unless the markers reach
+none; the markers' places were not read, since the router writes its
+report only at the end. Against build/top_v2, the first pass left 13%
+more markers and the second 20% more, but the third, which that build
+never finished, took them down by a factor of six. A script waits for the
+run to end and then takes the routed database, with TOP_ECO=0, through
+the final stage and GDS on the third lane's views and layout (the
+abstract is the same file as the second lane's); whatever it reaches
+after this record is not in it.

@@ -23,7 +23,7 @@ built again on the second lane's views with the landed tree (build/top_v3,
 scripts of commit 5c3c8e5; the third lane's abstract is the same file, and
 its clock arrives within 5 ps of the second's): global route ends with no
 overflow, setup missed by 135.3 ps and hold by 27.2 ps, and its detailed
-route went from 49,743 markers after its first pass to 216 after its seventh (runs/top_route.rst). The top has no GDS or
+route went from 49,743 markers after its first pass to 15 after its twelfth (runs/top_route.rst). The top has no GDS or
 full sign-off yet. Figures come from the runs named in the last column,
 whose records are in runs/; the lane's come from its third build and its
 sign-off, the top's from build/top_v3.
@@ -80,8 +80,11 @@ Open:
   repair_design, so they leave it in the timing and hold repairs or the
   incremental route after them; a trial that marked repair's new nets
   changed nothing. Its detailed route (eight threads) went from 49,743 markers after
-  its first pass to 216 after its seventh and was still running when this
-  was written;
+  its first pass to 15 after its twelfth, stayed at 15 in its thirteenth
+  (4 h 40 min for the thirteen) and was still running when this was
+  written; the
+  router's limit of 64 passes (TOP_DRT_END_ITERATION) lets such a run go
+  on for hours over a few markers;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
   centre's arbitration without a register (-184 ps and -177 ps at the
@@ -128,11 +131,14 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `python3 model/make_cases.py --check` | the generated cases match their generator |
 
 Results go to `build/`, which is not kept in the repository. `make ci` on a
-clean clone of commit f846387 passed all 17 of its steps in 14 minutes with
-three threads for the flow and three jobs for sign-off, beside other runs. The
-top's placement takes about 2 minutes, its tree stage 12 minutes and its
-global route with repair 57 minutes on eight threads; a pass of its
-detailed route takes 45 to 75 minutes on ten threads and about 18 GB. A full run of the
-lane to GDS takes about two hours on five to eight threads, most of it in
-detailed routing (40 minutes, 19 GB) and the two ECO rounds (48 minutes at
-five threads); the lane's sign-off takes 15 minutes with six jobs.
+clean clone of commit 8b3d069 passed all 17 of its steps in 13 minutes with
+three threads for the flow and three jobs for sign-off, beside other runs;
+the commits after it change README and runs/ only. The top's placement
+takes about 2 minutes, its tree stage 12 minutes and its global route with
+repair 57 to 76 minutes on eight threads; its detailed route took 4 h 40 min
+for 13 passes on eight threads (about 18 GB) on build/top_v3, the first
+three 35 to 62 minutes each. A full run of the lane to GDS takes about two
+and a half hours on five to eight threads, most of it in detailed routing
+(62 minutes, 19 GB) and the two ECO rounds (44 and 28 minutes at six
+threads, the first run twice on DRT-1231); the lane's sign-off takes 11
+minutes with six jobs.
