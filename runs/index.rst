@@ -221,12 +221,12 @@ beside this table give the cause and fix of each.
      - lane_third_pass.rst
    * - top on the landed tree, scripts ``5c3c8e5`` (``build/top_v3``)
      - ``bvh_builder``
-     - detailed route, running at 15 markers after 13 passes
-     - -135.3 (global route)
-     - -21,650.7
-     - -27.2
+     - final database and GDS, no ECO; sign-off started, not recorded
+     - -219.7 (final, no ECO; -135.3 at global route)
+     - -38,147.0
+     - -55.9
      - 0
-     - 15 after 13 passes
+     - 0 after 14 passes
      - 70,633
      - top_route.rst
 

@@ -539,13 +539,58 @@ lane's ECO and sign-off and the trials above; 17.8 GB at its peak):
      - 58, 29, 15, 15
      - 24, 10, 2, 5
 
-The fourteenth pass was still running, with 15 markers, when this was
-written, and the router goes on to its 64th pass unless the markers reach
-none; the markers' places were not read, since the router writes its
-report only at the end. Against build/top_v2, the first pass left 13%
-more markers and the second 20% more, but the third, which that build
-never finished, took them down by a factor of six. A script waits for the
-run to end and then takes the routed database, with TOP_ECO=0, through
-the final stage and GDS on the third lane's views and layout (the
-abstract is the same file as the second lane's); whatever it reaches
-after this record is not in it.
+The fourteenth pass (pass 13) cleared the last 15 markers: the route
+ended with no marker after 18,049 s (5 h 1 min, 18.2 GB at its peak).
+
+The routed database was then taken through the final stage with the ECO
+left out (``TOP_ECO=0``, since a top ECO of an hour or more did not fit the
+session) on the third lane's views, and streamed to GDS with the third
+lane's layout, by a script that waited for the route (the commands are
+``make -o build/top_v3/5_route.odb top-gds TOP_ECO=0 ...`` with the lane
+views of build/lane_v2; fill 6.6 minutes and 7.0 GB, timing 1.6 minutes,
+GDS 50 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database (build/top_v3, no ECO)
+     - Value
+   * - setup WNS / TNS at SS
+     - -219.7 / -38,147 ps
+   * - hold WNS / TNS at FF
+     - -55.9 / -4,168 ps
+   * - slew violations
+     - 1,778
+   * - top registers' clock arrival at SS
+     - 776.3 to 1,135.3 ps, mean 943.5 ps (13,115 registers)
+   * - lanes' clk pins at SS / FF
+     - 431.1 to 545.1 ps / 296.2 to 353.7 ps
+   * - SRAMs' clk pins at SS
+     - 1,068.4 and 1,110.9 ps
+   * - cells (no fill, taps)
+     - 70,633
+   * - utilisation
+     - 47.7% of the core, 66.0% of the core less the notch
+   * - signal nets with wires on M7
+     - 2,162 of 73,005
+   * - GDS
+     - 5,248,576 instances
+
+Setup and hold are worse than at global route (-135.3 and -27.2 ps) and
+slew misses five times as many, on the extracted wires and with no ECO.
+The supply check of the final stage reports PSM-0025 for VDD and VSS (no
+terminals: the top's supplies come from its bumps, which the flow's
+database does not hold as pins). The full sign-off of this GDS with the
+third lane (``signoff run signoff/bvh_builder.toml -D top=build/top_v3
+-D lane=build/lane_v2``) was started at the end of the session; its
+verdict is not in this record.
+
+The probe of the grt stage was carried one step further on the same
+database: after repair_timing, before any later incremental route,
+``net38908`` lay on M2 and M3 (216 um on M3) and ``net38845`` had 169 um on
+M3, while both were still typed CLOCK. So the nets leave the clock layer range
+inside repair_timing, which routes again the nets that it edits (it
+removed 56 buffers there, which joins split nets again); how it picks
+their layers was not read.
+Keeping repair_timing off the marked nets, or routing them again with
+their range after it, is the next thing to try; neither was run.

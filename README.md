@@ -22,18 +22,22 @@ included (runs/lane_third_pass.rst). The top is not signed off. It was
 built again on the second lane's views with the landed tree (build/top_v3,
 scripts of commit 5c3c8e5; the third lane's abstract is the same file, and
 its clock arrives within 5 ps of the second's): global route ends with no
-overflow, setup missed by 135.3 ps and hold by 27.2 ps, and its detailed
-route went from 49,743 markers after its first pass to 15 after its twelfth (runs/top_route.rst). The top has no GDS or
-full sign-off yet. Figures come from the runs named in the last column,
-whose records are in runs/; the lane's come from its third build and its
-sign-off, the top's from build/top_v3.
+overflow at -135.3 ps setup and -27.2 ps hold, detailed route ends with no
+marker after 14 passes (5 hours), and the routed database, taken through
+the final stage without its ECO on the third lane's views, misses setup by
+219.7 ps and hold by 55.9 ps, with 1,778 slew misses; its GDS was written
+with the third lane's layout (runs/top_route.rst). The top's full sign-off
+on that GDS was started at the end of the session and is not recorded.
+Figures come from the runs named in the last column, whose records are in
+runs/; the lane's come from its third build and its sign-off, the top's
+from build/top_v3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -135.3 ps at global route (build/top_v3), lane inputs behind long nets over the lane rows | runs/lane_third_pass.rst, runs/top_route.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -27.2 ps at global route (build/top_v3) | runs/lane_third_pass.rst, runs/top_route.rst |
-| slew | Liberty limits (320 ps) | lane met, worst 315.7 ps at FF (sign-off); top 361 pins at global route (build/top_v3), worst 1,000 ps | runs/lane_third_pass.rst, runs/top_route.rst |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -219.7 ps on the routed database without ECO, -135.3 ps at global route (build/top_v3), lane inputs behind long nets over the lane rows | runs/lane_third_pass.rst, runs/top_route.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -55.9 ps on the routed database without ECO (build/top_v3) | runs/lane_third_pass.rst, runs/top_route.rst |
+| slew | Liberty limits (320 ps) | lane met, worst 315.7 ps at FF (sign-off); top 1,778 pins on the routed database without ECO, 361 at global route (build/top_v3) | runs/lane_third_pass.rst, runs/top_route.rst |
 | clock slew and port skew | 60 ps; 58.8 ps at the lane's ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off) | runs/lane_third_pass.rst |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed (third build) | lane sign-off, size; runs/lane_third_pass.rst |
 | top cells | ceiling 30,000, about 15,000 estimated | 39,348 after synthesis (39,193 without buffers and ties, 45,000 allowed by the size check), 66,719 after the tree and 70,633 at global route (build/top_v3) | top sign-off, size; runs/top_route.rst |
@@ -69,30 +73,28 @@ Closed:
 
 Open:
 
-- the top's detailed routing, ECO, GDS, hand-off views and full sign-off.
-  The top built again with the landed tree (5c3c8e5, build/top_v3) routes
-  globally with no overflow, at -135.3 ps setup, -27.2 ps hold and 361
-  slew misses (runs/top_route.rst). Its worst paths end at lane inputs
-  behind nets that cross the lane rows: a probe found two such nets
-  routed 166 and 207 um up a channel and the west margin on M3 rather than
-  over the lane on M7, and a repair net left typed as a clock net. A probe
-  showed both nets on M4 to M7 after the first route and after
-  repair_design, so they leave it in the timing and hold repairs or the
-  incremental route after them; a trial that marked repair's new nets
-  changed nothing. Its detailed route (eight threads) went from 49,743 markers after
-  its first pass to 15 after its twelfth, stayed at 15 in its thirteenth
-  (4 h 40 min for the thirteen) and was still running when this was
-  written; the
-  router's limit of 64 passes (TOP_DRT_END_ITERATION) lets such a run go
-  on for hours over a few markers;
+- the top's ECO, hand-off views and full sign-off. The top built again
+  with the landed tree (5c3c8e5, build/top_v3) routes globally with no
+  overflow (-135.3 ps setup, -27.2 ps hold, 361 slew misses), and its
+  detailed route ends with no marker after 14 passes (49,743 after the
+  first, 15 after the twelfth and thirteenth; 5 hours on eight threads).
+  Without an ECO its routed database misses setup by 219.7 ps, hold by
+  55.9 ps and the slew limit at 1,778 pins; its GDS exists, and its
+  sign-off was started but not recorded (runs/top_route.rst). The worst
+  paths end at lane inputs behind nets that cross the lane rows: a probe
+  found two such nets routed 166 and 207 um up a channel and the west
+  margin on M3 rather than over the lane on M7. Both were on M4 to M7
+  after the first route and after repair_design, and on M3 right after
+  repair_timing, which routes again the nets that it edits; a trial that
+  marked repair's new nets changed nothing;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
   centre's arbitration without a register (-184 ps and -177 ps at the
   skid copies before repair at global route, in trial runs of the top's
   back end);
-- the own scripts at the top: flat timing, the IR maps and the scan shift
-  through the top's chains need the top's final netlist and sign-off run
-  and have not been run on the routed design; SLVT share, utilisation and
+- the own scripts at the top: flat timing and the IR maps read the top's
+  sign-off run, which was not finished, and the scan shift through the
+  top's chains was not run on its final netlist; SLVT share, utilisation and
   channels were measured on the third lane's final database and the top's
   global route (`make targets`, all met);
 - the lane's cell count, 56% over the plan's estimate after synthesis and
