@@ -578,6 +578,11 @@ GDS 50 s):
 
 Setup and hold are worse than at global route (-135.3 and -27.2 ps) and
 slew misses five times as many, on the extracted wires and with no ECO.
+The worst setup path has the same shape as at global route: a flop under
+a copy of the north load port's clock gate drives lane 5's
+``ld_data[193]`` through repeaters of 288 and 168 ps, and the lane pin sees
+442 ps of slew (excerpt: runs/reports/top_v3_final.txt). The worst hold
+miss at FF runs from the ``scan_in[6]`` port.
 The supply check of the final stage reports PSM-0025 for VDD and VSS (no
 terminals: the top's supplies come from its bumps, which the flow's
 database does not hold as pins). The full sign-off of this GDS with the
