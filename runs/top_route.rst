@@ -588,7 +588,15 @@ terminals: the top's supplies come from its bumps, which the flow's
 database does not hold as pins). The full sign-off of this GDS with the
 third lane (``signoff run signoff/bvh_builder.toml -D top=build/top_v3
 -D lane=build/lane_v2``) was started at the end of the session; its
-verdict is not in this record.
+verdict is not in this record. Its first checks failed structure (30
+constant outputs from ``out_index[17]`` up, not listed under [[allow]]),
+equiv (24 of 3,696 macro inputs differ from the synthesised netlist: the
+lanes' ``scan_in`` pins, which scan stitching connects after synthesis)
+and crossings (76 crossings between clk and ring_clk registers with no
+[[crossing]] entry, such as ``_60197_`` to ``_60119_``: the entries name
+``u_config.*`` registers, and the final netlist's registers carry the
+names that the scan swap gave them). Layout picture of the final
+database: doc/images/top_routed.png.
 
 The probe of the grt stage was carried one step further on the same
 database: after repair_timing, before any later incremental route,

@@ -80,7 +80,14 @@ Open:
   first, 15 after the twelfth and thirteenth; 5 hours on eight threads).
   Without an ECO its routed database misses setup by 219.7 ps, hold by
   55.9 ps and the slew limit at 1,778 pins; its GDS exists, and its
-  sign-off was started but not recorded (runs/top_route.rst). The worst
+  sign-off was started but not recorded (runs/top_route.rst; layout
+  picture doc/images/top_routed.png). Its first checks failed structure
+  (30 constant outputs, `out_index[17]` and up, not listed under
+  [[allow]]), equiv (24 lane `scan_in` inputs that scan stitching
+  changed after synthesis) and crossings (76 crossings between clk and
+  ring_clk registers that the [[crossing]] entries' name patterns do not
+  reach, since the scan swap renames the registers, for example
+  `_60197_`); none of these is in signoff/pending yet. The worst
   paths end at lane inputs behind nets that cross the lane rows: a probe
   found two such nets routed 166 and 207 um up a channel and the west
   margin on M3 rather than over the lane on M7. Both were on M4 to M7
