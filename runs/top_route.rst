@@ -594,8 +594,8 @@ equiv (24 of 3,696 macro inputs differ from the synthesised netlist: the
 lanes' ``scan_in`` pins, which scan stitching connects after synthesis)
 and crossings (76 crossings between clk and ring_clk registers with no
 [[crossing]] entry, such as ``_60197_`` to ``_60119_``: the entries name
-``u_config.*`` registers, and the final netlist's registers carry the
-names that the scan swap gave them). Layout picture of the final
+``u_config.*`` registers, and the top's synthesised netlist already
+names its registers by number, as ``DFFHQNx1_ASAP7_75t_R _60197_``). Layout picture of the final
 database: doc/images/top_routed.png.
 
 The probe of the grt stage was carried one step further on the same
