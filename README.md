@@ -143,7 +143,7 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 Results go to `build/`, which is not kept in the repository. `make ci` on a
 clean clone of commit 8b3d069 passed all 17 of its steps in 13 minutes with
 three threads for the flow and three jobs for sign-off, beside other runs;
-the commits after it change README and runs/ only. The top's placement
+the commits after it change README, runs/ and doc/images only. The top's placement
 takes about 2 minutes, its tree stage 12 minutes and its global route with
 repair 57 to 76 minutes on eight threads; its detailed route took 4 h 40 min
 for 13 passes on eight threads (about 18 GB) on build/top_v3, the first
