@@ -595,7 +595,10 @@ lanes' ``scan_in`` pins, which scan stitching connects after synthesis)
 and crossings (76 crossings between clk and ring_clk registers with no
 [[crossing]] entry, such as ``_60197_`` to ``_60119_``: the entries name
 ``u_config.*`` registers, and the top's synthesised netlist already
-names its registers by number, as ``DFFHQNx1_ASAP7_75t_R _60197_``). Layout picture of the final
+names its registers by number, as ``DFFHQNx1_ASAP7_75t_R _60197_``), and
+rtl (``out_valid`` and the next states of 4,147 of 7,401 registers differ
+from the RTL, and 6,385 registers of the RTL have no partner in the
+netlist, which points at the same numbered names; not read further). Layout picture of the final
 database: doc/images/top_routed.png.
 
 The probe of the grt stage was carried one step further on the same

@@ -87,8 +87,10 @@ Open:
   changed after synthesis) and crossings (76 crossings between clk and
   ring_clk registers that the [[crossing]] entries' name patterns do not
   reach, since the top's synthesised netlist already names its registers
-  by number, for example `_60197_`); none of these is in signoff/pending
-  yet. The worst
+  by number, for example `_60197_`), and rtl (4,147 of 7,401 registers'
+  next states and `out_valid` differ from the RTL, with 6,385 RTL
+  registers left without a partner, which points at the same numbered
+  names); none of these is in signoff/pending yet. The worst
   paths end at lane inputs behind nets that cross the lane rows: a probe
   found two such nets routed 166 and 207 um up a channel and the west
   margin on M3 rather than over the lane on M7. Both were on M4 to M7
