@@ -42,10 +42,15 @@ from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and scan_en and test_mode are held low in functional mode"
+reason = "scan chains are stitched after placement, through the lanes' scan inputs as well; scan_en and test_mode are held low in functional mode, where a lane's scan inputs reach nothing, since its scan_en is the top's"
+
+[[allow]]
+what = "constant_output"
+names = ["out_index[17]", "out_index[18]", "out_index[19]", "out_index[20]", "out_index[21]", "out_index[22]", "out_index[23]", "out_index[24]", "out_index[25]", "out_index[26]", "out_index[27]", "out_index[28]", "out_index[29]", "out_index[30]", "out_index[31]", "out_index[49]", "out_index[50]", "out_index[51]", "out_index[52]", "out_index[53]", "out_index[54]", "out_index[55]", "out_index[56]", "out_index[57]", "out_index[58]", "out_index[59]", "out_index[60]", "out_index[61]", "out_index[62]", "out_index[63]"]
+reason = "each 32-bit index field of the node stream carries a node number of the 16-bit bank-set base plus an 8-bit local index, at most 17 bits; the record format keeps the upper bits zero"
 
 [[crossing]]
 scheme = "reset"
