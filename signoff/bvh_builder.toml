@@ -59,10 +59,10 @@ reason = "both resets are asynchronous at the pins and pass a synchroniser in th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.*request*", "u_config.*acknowledge*"]
-reason = "request and acknowledge of the settings and status handshake, each through bvh_sync"
+from = ["u_config.settings_request*", "u_config.settings_ack*", "u_config.ring_active*", "u_config.status_request*", "u_config.status_ack*"]
+reason = "request, acknowledge and ring-active levels of the settings and status handshake, each through a bvh_sync of two flops in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.*"]
-reason = "settings and status words are held while a request is open and captured when the synchronised request or acknowledge arrives"
+from = ["u_config.settings_held_*", "u_config.status_held*"]
+reason = "settings words are held in the ring domain while the request is open and taken in the main domain when the synchronised acknowledge arrives; the status word is held in the main domain while the acknowledge is high and copied in the ring domain on the synchronised acknowledge"

@@ -25,6 +25,10 @@ hierarchy -check -top bvh_builder
 chformal -remove
 synth -top bvh_builder -flatten -noabc
 
+# registers named after their signals, as in the lane, so that sign-off's crossing and RTL checks and the
+# scan stitch's test for a synchroniser's first stage find them by name
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 # DFFHQx4 is barred, so flops map to DFFHQNx1 and get their scan twin after the floorplan
 dfflibmap -liberty [lindex [lsearch -all -inline $libs *SEQ_RVT*] 0] {*}$dont_use_args
 opt_clean
