@@ -328,7 +328,13 @@ foreach net [$block getNets] {
       set x0 $x1
       set y0 $y1
     }
-    if {$first eq ""} { error "cts: the chain for [$net getName] has no repeater" }
+    # a lane beside the port leaves a chain shorter than one step; it still gets one repeater, at its
+    # corner on the spine, for the delay buffers to go ahead of
+    if {$first eq ""} {
+      set chain_net [add_buffer $repeater ${name}_rep_0 $chain_net $far_x $spine_y]
+      set first ${name}_rep_0
+      set index 1
+    }
     $far_input disconnect
     $far_input connect $chain_net
     if {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
