@@ -36,9 +36,11 @@ set m7_width 0.544
 set m7_pitch 5.4
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 2.0
 
-# M8 and M9 meshes from the bump plan, VDD first
+# M8 and M9 meshes from the bump plan, VDD first. pdngen puts the first VDD strap's centre half a pitch
+# past the core origin plus the offset: the edge-based offset of build/top_v3 left both meshes 2.325 um
+# off the plan (VDD at 5.45 um and on), and the sign-off's feed points under the pads on no wire.
 foreach layer {M8 M9} origin [list $core_y $core_x] {
-  set offset [expr {$mesh_first_VDD - $mesh_width / 2 - $origin}]
+  set offset [expr {$mesh_first_VDD - $mesh_pitch / 2 - $origin}]
   add_pdn_stripe -grid top -layer $layer -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset $offset
 }
@@ -64,4 +66,26 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# every M8 and M9 strap on the plan's centres, where the bump map's feed points lie
+set misplaced 0
+set checked 0
+foreach name {VDD VSS} {
+  set first [set mesh_first_$name]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M8 M9}} continue
+      set centre [expr {$layer eq "M9" ? ([$box xMin] + [$box xMax]) / 2.0 / $dbu : ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set steps [expr {($centre - $first) / $mesh_pitch}]
+      incr checked
+      if {abs($steps - round($steps)) * $mesh_pitch > 0.001} {
+        if {[incr misplaced] <= 5} { puts "pdn: $name $layer strap at $centre um is off the plan's centres ($first + k * $mesh_pitch um)" }
+      }
+    }
+  }
+}
+if {$misplaced || !$checked} { error "pdn: $misplaced of $checked M8 and M9 straps off the bump plan" }
+puts "pdn: $checked M8 and M9 straps on the bump plan's centres"
 write_db $out/2_floorplan.odb
