@@ -63,10 +63,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # Both reset pins are asserted asynchronously and released through their synchronisers.
 # Keep a one-cycle bound on the wires and drop the hold check. The bound counts clock latency on
 # both sides, because the pins' input delays count from the register at the mean arrival, and with
-# -ignore_clock_latency that launch latency would still fall into the bound.
-set_max_delay 1176 -from [get_ports rst_n]
+# -ignore_clock_latency that launch latency would still fall into the bound. The bound ends at the
+# registers' asynchronous pins: the pins also reach the synchronisers' test-mode muxes, whose arcs
+# from the pin the case analysis turns off, and a path that stops there has no capture clock, so
+# it was held to 1,176 ps from the launch latency alone (-644.6 ps at SS on build/top_v3).
+set_max_delay 1176 -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 5000 -from [get_ports ring_rst_n]
+set_max_delay 5000 -from [get_ports ring_rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Settings and status cross between clk and ring_clk by request and acknowledge through
