@@ -35,6 +35,14 @@ foreach box $lane_boxes {
   set row_top [expr {max($row_top, [$box yMax])}]
   set row_east [expr {max($row_east, [$box xMax])}]
 }
+# the clock tree's own nets, which keep their type; every other net typed CLOCK at the end was marked here
+set tree_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { dict set tree_nets [$net getName] 1 }
+}
+proc marked_nets {block tree_nets} {
+  return [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" && ![dict exists $tree_nets [$net getName]] ? $net : [continue]} }]
+}
 set min_run [ord::microns_to_dbu 40]
 set crossing {}
 foreach net [$block getNets] {
@@ -136,6 +144,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
+# repair_timing routes the nets that it edits again, and the marked nets came out of it on M2 and M3
+# (net38908 and net38845 in build/top_v3, 207 and 166 um on M3), with 442 ps of slew at a lane input.
+# The marked nets, and the halves that repair_design made of them, which keep the type, are kept out
+# of the timing repair; their drivers and loads may still be resized.
+set held [marked_nets $block $tree_nets]
+foreach net $held { $net setDoNotTouch 1 }
+puts "grt: [llength $held] marked nets held out of the timing repair"
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_GRT_REPAIR_TNS) -max_passes $::env(TOP_GRT_MAX_PASSES)
 
@@ -146,10 +162,14 @@ if {$::env(TOP_GRT_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0
   set_dont_use $dont_use_cells
 }
+foreach net $held { $net setDoNotTouch 0 }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
-foreach net $crossing { $net setSigType SIGNAL }
+set marked [marked_nets $block $tree_nets]
+catch { report_wire_length -net [lmap net $marked { $net getName }] -global_route -verbose -file $reports/grt_marked_layers.csv }
+foreach net $marked { $net setSigType SIGNAL }
+puts "grt: [llength $marked] marked nets typed as signals again"
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
