@@ -328,10 +328,12 @@ foreach net [$block getNets] {
       set x0 $x1
       set y0 $y1
     }
-    # a lane beside the port leaves a chain shorter than one step; it still gets one repeater, at its
-    # corner on the spine, for the delay buffers to go ahead of
+    # a lane beside the port leaves a chain shorter than one step; it still gets one repeater, at the
+    # chain's start beside the port, so that the delay buffers ahead of it drive it there and it drives
+    # the run. At the spine corner (build/top_v5) the last BUFx2 drove the run with 169 ps of slew and
+    # the branch's flops came 370 ps after the tree's mean at global route.
     if {$first eq ""} {
-      set chain_net [add_buffer $repeater ${name}_rep_0 $chain_net $far_x $spine_y]
+      set chain_net [add_buffer $repeater ${name}_rep_0 $chain_net $port_x [expr {$port_y + [um 2.0]}]]
       set first ${name}_rep_0
       set index 1
     }
