@@ -221,12 +221,22 @@ beside this table give the cause and fix of each.
      - lane_third_pass.rst
    * - top on the landed tree, scripts ``5c3c8e5`` (``build/top_v3``)
      - ``bvh_builder``
-     - final database and GDS, no ECO; sign-off started, not recorded
-     - -219.7 (final, no ECO; -135.3 at global route)
+     - final database and GDS, no ECO; full sign-off, SIGNOFF OPEN with every miss on signoff/pending
+     - -218.8 (sign-off, no ECO; -219.7 final, -135.3 at global route)
      - -38,147.0
      - -55.9
      - 0
      - 0 after 14 passes
      - 70,633
-     - top_route.rst
+     - top_route.rst, top_first_signoff.rst
+   * - top with named registers, the grid on the bump plan and repair_timing off the lane-crossing nets, scripts ``a3dd971`` (``build/top_v5``)
+     - ``bvh_builder``
+     - global route
+     - -307.3
+     - -53,308.1
+     - -2.4
+     - 0
+     - not routed
+     - 69,794
+     - top_first_signoff.rst
 

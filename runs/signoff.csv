@@ -1,4 +1,21 @@
 name,figure,value
+bvh_builder,bench_cycles,3869
+bvh_builder,bench_prims_per_cycle,1.93
+bvh_builder,bench_steady_end_ns,3419.8
+bvh_builder,bench_steady_start_ns,422.2
+bvh_builder,cell_area_um2,11341.6
+bvh_builder,core_area_um2,455904
+bvh_builder,die_area_um2,458647
+bvh_builder,excepted_endpoints,3178
+bvh_builder,exceptions,20
+bvh_builder,hold_slack_ns,-0.055935
+bvh_builder,max_delays_ns,16.176
+bvh_builder,period_ns,1.176
+bvh_builder,power_mw,226.002
+bvh_builder,setup_slack_ns,-0.218818
+bvh_builder,synth_cells,39348
+bvh_builder,timed_endpoints,62664
+bvh_builder,wire_length_um,1.80334e+06
 bvh_lane,bench_cycles,3869
 bvh_lane,bench_prims_per_cycle,1.93
 bvh_lane,bench_steady_end_ns,3419.8

@@ -18,33 +18,37 @@ notes).
 
 The lane is signed off: its third build (build/lane_v2, scripts of commit
 498498e) gives SIGNOFF PASS bvh_lane, with every check passed, DRC and LVS
-included (runs/lane_third_pass.rst). The top is not signed off. It was
-built again on the second lane's views with the landed tree (build/top_v3,
-scripts of commit 5c3c8e5; the third lane's abstract is the same file, and
-its clock arrives within 5 ps of the second's): global route ends with no
-overflow at -135.3 ps setup and -27.2 ps hold, detailed route ends with no
-marker after 14 passes (5 hours), and the routed database, taken through
-the final stage without its ECO on the third lane's views, misses setup by
-219.7 ps and hold by 55.9 ps, with 1,778 slew misses; its GDS was written
-with the third lane's layout (runs/top_route.rst). The top's full sign-off
-on that GDS was started at the end of the session and is not recorded.
-Figures come from the runs named in the last column, whose records are in
-runs/; the lane's come from its third build and its sign-off, the top's
-from build/top_v3.
+included (runs/lane_third_pass.rst). The top is not signed off. Its first
+full sign-off judged build/top_v3 (scripts of commit 5c3c8e5, built on the
+second lane's views, whose abstract is the third lane's file: no overflow at
+global route, no marker after 14 passes of detailed route, final stage
+without ECO, GDS with the third lane's layout; runs/top_route.rst), with the
+configuration, SDC and pending list of commit f67d92d, and ended
+SIGNOFF OPEN: 23 checks passed and six are open. Its misses are
+on signoff/pending with their figures and causes: setup -218.8 ps at SS and
+hold -55.9 ps at FF, 1,714 pins over the slew limit, port skew and clock
+slew, crossings under numbered register names, M4 spacing inside the kit's
+fakeram7_256x256 abstract, and an IR check that could not run because the
+grid of build/top_v3 lies 2.325 um off the bump plan
+(runs/top_first_signoff.rst). The numbered names and the grid's offset are
+fixed for the next build, build/top_v5, which has reached global route
+(runs/top_first_signoff.rst). Figures come from the runs named in the last
+column, whose records are in runs/; the lane's come from its third build and
+its sign-off, the top's from build/top_v3 and its sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -219.7 ps on the routed database without ECO, -135.3 ps at global route (build/top_v3), lane inputs behind long nets over the lane rows | runs/lane_third_pass.rst, runs/top_route.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -55.9 ps on the routed database without ECO (build/top_v3) | runs/lane_third_pass.rst, runs/top_route.rst |
-| slew | Liberty limits (320 ps) | lane met, worst 315.7 ps at FF (sign-off); top 1,778 pins on the routed database without ECO, 361 at global route (build/top_v3) | runs/lane_third_pass.rst, runs/top_route.rst |
-| clock slew and port skew | 60 ps; 58.8 ps at the lane's ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off) | runs/lane_third_pass.rst |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -218.8 ps at SS and -26.1 ps at TT in its sign-off (build/top_v3, no ECO), lane inputs behind long nets over the lane rows; flat timing across both levels -370.2 ps at a lane-5 load-port register | runs/lane_third_pass.rst, runs/top_first_signoff.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -55.9 ps at FF, 306 endpoints, in its sign-off (build/top_v3, no ECO); flat timing -76.5 ps, 1,083 endpoints | runs/lane_third_pass.rst, runs/top_first_signoff.rst |
+| slew | Liberty limits (320 ps) | lane met, worst 315.7 ps at FF (sign-off); top 1,714 pins at SS in its sign-off (build/top_v3, no ECO), worst 1,035 ps on a lane-crossing net that repair_timing moved to M3 | runs/lane_third_pass.rst, runs/top_first_signoff.rst |
+| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top port skew 111.8 ps at SS (98 of 1,628 port registers) and 18 clock pins over 60 ps at TT, worst 234 ps (sign-off, build/top_v3) | runs/lane_third_pass.rst, runs/top_first_signoff.rst |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed (third build) | lane sign-off, size; runs/lane_third_pass.rst |
 | top cells | ceiling 30,000, about 15,000 estimated | 39,348 after synthesis (39,193 without buffers and ties, 45,000 allowed by the size check), 66,719 after the tree and 70,633 at global route (build/top_v3) | top sign-off, size; runs/top_route.rst |
 | lane utilisation | 53% | 53.07% placed, 54.2% routed (third build) | `make targets` on build/lane_v2; lane final report |
 | channels between lanes | at most 12 um | 10.368 um | `make targets` on build/top_v3 at global route |
 | SLVT share | at most 32% of cells on each level | lane 1.7% routed (third build), top 2.7% at global route (build/top_v3) | `make targets` on build/lane_v2/6_final.odb and build/top_v3/5_1_grt.odb |
-| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top not yet analysed on its routed grid | runs/lane_third_pass.rst |
+| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top not measured: its sign-off's IR check could not run on build/top_v3, whose M8 and M9 straps lie 2.325 um off the bump plan, so the IR maps of both levels (`make ir-maps`) fail at the top | runs/lane_third_pass.rst, runs/top_first_signoff.rst |
 | RTL line and branch coverage | 90% | 99.5% lines, 99.4% branches | lane sign-off, coverage |
 | mutants caught | 85% of all, 70% of control | lane 30 of 30 and 19 of 20 at sign-off | lane sign-off, mutants |
 
@@ -67,46 +71,52 @@ Closed:
   runs/reports/lane_third_signoff.txt);
 - the four-state reset check in Icarus, and the scan shift simulation
   through the four chains of every routed lane's final netlist (build/lane_v2
-  included: 932 or 933 flops a chain, PASS);
-- the top's floorplan, bump map, grid, placement, clock tree and a
-  global route with no overflow.
+  included: 932 or 933 flops a chain, PASS) and through the nine chains of
+  the top's final netlist with the lanes' final netlists inside
+  (build/top_v3: eight chains of 4,435 to 4,437 flops through the top and
+  the lanes, and one of 193 ring_clk flops, PASS);
+- the top from synthesis to a routed database with no marker and a GDS
+  (build/top_v3), and its first full sign-off, every failing item on
+  signoff/pending (runs/top_first_signoff.rst): 23 checks pass, LVS,
+  routing, gate-level simulation, equivalence and the RTL comparison
+  included;
+- flat timing across both levels on the top's sign-off run, both modes at SS
+  and FF (`make flat-timing FLAT_TOP_RUN=build/signoff/top_v3`): it runs and
+  fails on the top's misses, worst -370.2 ps setup at SS and -76.5 ps hold at
+  FF, beside the top's own -218.8 ps and -55.9 ps
+  (runs/top_first_signoff.rst).
 
 Open:
 
-- the top's ECO, hand-off views and full sign-off. The top built again
-  with the landed tree (5c3c8e5, build/top_v3) routes globally with no
-  overflow (-135.3 ps setup, -27.2 ps hold, 361 slew misses), and its
-  detailed route ends with no marker after 14 passes (49,743 after the
-  first, 15 after the twelfth and thirteenth; 5 hours on eight threads).
-  Without an ECO its routed database misses setup by 219.7 ps, hold by
-  55.9 ps and the slew limit at 1,778 pins; its GDS exists, and its
-  sign-off was started but not recorded (runs/top_route.rst; layout
-  picture doc/images/top_routed.png). Its first checks failed structure
-  (30 constant outputs, `out_index[17]` and up, not listed under
-  [[allow]]), equiv (24 lane `scan_in` inputs that scan stitching
-  changed after synthesis) and crossings (76 crossings between clk and
-  ring_clk registers that the [[crossing]] entries' name patterns do not
-  reach, since the top's synthesised netlist already names its registers
-  by number, for example `_60197_`), and rtl (4,147 of 7,401 registers'
-  next states and `out_valid` differ from the RTL, with 6,385 RTL
-  registers left without a partner, which points at the same numbered
-  names); none of these is in signoff/pending yet. The worst
-  paths end at lane inputs behind nets that cross the lane rows: a probe
-  found two such nets routed 166 and 207 um up a channel and the west
-  margin on M3 rather than over the lane on M7. Both were on M4 to M7
-  after the first route and after repair_design, and on M3 right after
-  repair_timing, which routes again the nets that it edits; a trial that
-  marked repair's new nets changed nothing;
+- the top's timing, slew and clocks: build/top_v3 had no ECO. An ECO on a
+  copy of it (build/top_v3e) inserted 491 buffers on 764 nets for slew and
+  571 hold buffers (hold -57.5 to -36.2 ps by its own estimate) and then
+  spent over 70 minutes in its incremental
+  global route of 9,395 nets without finishing; it was stopped to give the
+  sign-off memory. The worst setup and slew paths end at lane inputs behind
+  nets that cross the lane row, which repair_timing took from M4 to M7 down
+  to M3 (1,035 ps of slew on net38908). build/top_v5 (scripts of a3dd971
+  and 4877932) keeps repair_timing off those nets and names its registers;
+  its global route has no overflow, -307.3 ps setup (the flops of a short
+  clock branch chain whose repeater stood at the spine corner, moved beside
+  the port in 4877932 and rerunning from the tree), -2.4 ps hold and 422
+  slew misses; it is not detailed-routed;
+- the top's crossings, which pass on build/top_v5's placement but not on
+  build/top_v3's numbered names, and its IR drop, which the sign-off could
+  not measure on build/top_v3's grid and which the IR maps script therefore
+  fails at the top; both wait for build/top_v5 to be routed;
+- DRC at the top: 68 markers of M4.S.2 in the sampled windows, all between
+  the M4 signal pins and supply straps of the kit's fakeram7_256x256
+  abstract (24 nm apart against 40 nm), which the GDS draws from the LEF;
+- the top's hand-off views, not written for build/top_v3;
 - a candidate RTL change after freeze, with its report: the skid's main
   clock-gate enable takes `out_ready` from the merge pair's and merge
   centre's arbitration without a register (-184 ps and -177 ps at the
   skid copies before repair at global route, in trial runs of the top's
-  back end);
-- the own scripts at the top: flat timing and the IR maps read the top's
-  sign-off run, which was not finished, and the scan shift through the
-  top's chains was not run on its final netlist; SLVT share, utilisation and
-  channels were measured on the third lane's final database and the top's
-  global route (`make targets`, all met);
+  back end); at build/top_v5's global route clock-gate enables of the input
+  and output ports are among the worst paths (-230 to -252 ps at
+  u_in_port.u_main_gate copies from u_distributor.second_half_key_reg,
+  -235.1 ps from out_ready at u_out_port.u_gate);
 - the lane's cell count, 56% over the plan's estimate after synthesis and
   72% routed (third build), and the top's, 4.7 times its estimate at global
   route; synthesis of both is under the sign-off size bar;
@@ -143,14 +153,16 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `python3 model/make_cases.py --check` | the generated cases match their generator |
 
 Results go to `build/`, which is not kept in the repository. `make ci` on a
-clean clone of commit 8b3d069 passed all 17 of its steps in 13 minutes with
+clean clone of commit 4877932 passed all 17 of its steps in about 10 minutes with
 three threads for the flow and three jobs for sign-off, beside other runs;
-the commits after it change README, runs/ and doc/images only. The top's placement
-takes about 2 minutes, its tree stage 12 minutes and its global route with
-repair 57 to 76 minutes on eight threads; its detailed route took 4 h 40 min
-for 13 passes on eight threads (about 18 GB) on build/top_v3, the first
-three 35 to 62 minutes each. A full run of the lane to GDS takes about two
-and a half hours on five to eight threads, most of it in detailed routing
-(62 minutes, 19 GB) and the two ECO rounds (44 and 28 minutes at six
-threads, the first run twice on DRT-1231); the lane's sign-off takes 11
-minutes with six jobs.
+the commits after it change README, runs/ and signoff/pending only. The top's placement takes about 2 minutes, its
+tree stage 12 to 15 minutes and its global route with repair 57 to 80
+minutes on four to eight threads; its detailed route took 5 hours for 14
+passes on eight threads (about 18 GB) on build/top_v3. The top's full
+sign-off took 72 minutes with ten jobs; its own process holds about 20 GB
+and its timing and routing sessions 11 to 15 GB each, so it needs the
+machine nearly to itself (a run beside the flow's ECO was killed for
+memory). A full run of the lane to GDS takes about two and a half hours on
+five to eight threads, most of it in detailed routing (62 minutes, 19 GB)
+and the two ECO rounds (44 and 28 minutes at six threads, the first run
+twice on DRT-1231); the lane's sign-off takes 11 minutes with six jobs.
