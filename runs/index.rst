@@ -239,4 +239,14 @@ beside this table give the cause and fix of each.
      - not routed
      - 69,794
      - top_first_signoff.rst
+   * - the same with the short branch chain's repeater beside the port, scripts ``4877932`` (``build/top_v5``, tree stage and global route again)
+     - ``bvh_builder``
+     - global route
+     - -189.4
+     - -44,512.3
+     - -9.7
+     - 0
+     - not routed
+     - 69,886
+     - top_first_signoff.rst
 

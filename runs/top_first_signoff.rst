@@ -203,7 +203,13 @@ misses and 69,794 cells; 719 of the marked nets still carry M2 or M3 wire
 lane 2 had its one repeater at the spine corner, where the last of 44 delay
 buffers, a BUFx2, drove the run with 169 ps of slew. The repeater now
 stands beside the port (4877932), and the tree stage and global route were
-started again; the next worst paths are clock-gate enables of the input and
-output ports (-230 to -252 ps). Its reports are kept in
+run again: no overflow, -189.4 ps setup, -9.7 ps hold, 378 slew misses and
+69,886 cells. The worst path still starts at the same flop
+(``u_pair45.u_queue.main_data[64]_reg``, -189.4 ps), and the top's flops
+still reach 1,315.6 ps against a mean of 899.4 ps, so the repeater's place
+was not the whole cause; this was not read further. The next worst paths
+are clock-gate enables: ``out_ready`` to ``u_out_port.u_gate`` (-162.4 ps,
+-235.1 ps on the first route) and the input port's main gate (-230 to
+-252 ps on the first route). Its reports are kept in
 build/top_v5/reports_grt1, with an excerpt in runs/reports/top_v5_grt.txt.
 

@@ -97,10 +97,15 @@ Open:
   nets that cross the lane row, which repair_timing took from M4 to M7 down
   to M3 (1,035 ps of slew on net38908). build/top_v5 (scripts of a3dd971
   and 4877932) keeps repair_timing off those nets and names its registers;
-  its global route has no overflow, -307.3 ps setup (the flops of a short
-  clock branch chain whose repeater stood at the spine corner, moved beside
-  the port in 4877932 and rerunning from the tree), -2.4 ps hold and 422
-  slew misses; it is not detailed-routed;
+  its first global route had no overflow, -307.3 ps setup, -2.4 ps hold and
+  422 slew misses, worst at the flops of a short clock branch chain whose
+  one repeater stood at the spine corner. With the repeater beside the port
+  (4877932) the tree stage and global route ran again: no overflow,
+  -189.4 ps setup, -9.7 ps hold, 378 slew misses, 69,886 cells
+  (runs/reports/top_v5_grt.txt). The worst path still starts at that
+  chain's flop, and the top's flops still reach 1,315.6 ps against a mean
+  of 899.4 ps, so the repeater's place was not the whole cause. It is not
+  detailed-routed;
 - the top's crossings, which pass on build/top_v5's placement but not on
   build/top_v3's numbered names, and its IR drop, which the sign-off could
   not measure on build/top_v3's grid and which the IR maps script therefore
