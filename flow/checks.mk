@@ -98,6 +98,15 @@ ir-maps-bad:
 	  && grep -q "^FAIL VDD: lane and top together" $(IR_DIR)/bad.log \
 	  && grep -q "^ir_report: 2 failures" $(IR_DIR)/bad.log \
 	  || { echo "ir-maps-bad: the script failed, but not on the lane's drop alone"; exit 1; }
+	@# a top map without a lane's row leaves the notch probe undecided, which must fail
+	@mkdir -p $(IR_DIR)/bad_notch/top/ir
+	@for rail in VDD VSS; do grep -v '^u_lane3,' tests/cases/ir_drop/top/ir/$$rail.voltage.csv > $(IR_DIR)/bad_notch/top/ir/$$rail.voltage.csv; done
+	@if $(PYTHON) scripts/ir_report.py --lane-run tests/cases/ir_drop/lane --top-run $(IR_DIR)/bad_notch/top \
+	    --out $(IR_DIR)/bad_notch > $(IR_DIR)/bad_notch.log 2>&1; then \
+	  cat $(IR_DIR)/bad_notch.log; echo "ir-maps-bad: a top map without lane 3 passed the notch probe"; exit 1; fi
+	@grep -q "^FAIL notch VDD: the top's map has no row for lane 3" $(IR_DIR)/bad_notch.log \
+	  && grep -q "^FAIL notch VSS: the top's map has no row for lane 3" $(IR_DIR)/bad_notch.log \
+	  || { cat $(IR_DIR)/bad_notch.log; echo "ir-maps-bad: the notch probe did not name the missing lane"; exit 1; }
 	@echo "ir-maps-bad: rejected as expected"
 
 # the top's instances by class, at global route unless other databases are given

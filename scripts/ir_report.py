@@ -14,6 +14,9 @@ RAILS = {'VDD': False, 'VSS': True}
 SHARES = {'bvh_lane': 0.4, 'bvh_builder': 2.0}
 PEAK_LIMIT_PCT = 2.4
 SCALE_TO_LIMIT = 1.25
+# lanes whose bump cover the notch cuts, and those under full cover (bump and grid plan, section Lanes beside the notch)
+NOTCH_LANES = (2, 3, 5)
+COVERED_LANES = (0, 1, 4)
 
 
 def read_voltages(path, ground, supply):
@@ -67,6 +70,7 @@ def main():
     failures = []
     worst = {}
     lane_pins = {}
+    lane_rows = {}
     supplies = {'bvh_lane': args.supply, 'bvh_builder': args.top_supply or args.supply}
     for level, folder, pixel in (('bvh_lane', args.lane_run, 1.0), ('bvh_builder', args.top_run, 2.0)):
         supply = supplies[level]
@@ -94,6 +98,10 @@ def main():
                 at_lanes = [row for row in rows if row[1].startswith('u_lane')]
                 if at_lanes:
                     lane_pins[rail] = 100 * max(at_lanes)[0] / supply
+                for lane in NOTCH_LANES + COVERED_LANES:
+                    found = [row for row in at_lanes if row[1] == f'u_lane{lane}']
+                    if found:
+                        lane_rows[rail, lane] = 100 * max(found)[0] / supply
 
     # drops of the two levels add; the sum of both worsts is held to the limit, and the drop at the lanes' own pins is shown beside it
     for rail in RAILS:
@@ -111,6 +119,23 @@ def main():
               f'(at most {SCALE_TO_LIMIT * PEAK_LIMIT_PCT:g} %){beside}')
         if total > PEAK_LIMIT_PCT:
             failures.append(f'{rail}: lane and top together drop {total:.3f} %, above {PEAK_LIMIT_PCT} % at peak')
+
+    # notch probe: the top's drop at each lane's supply pins, the lanes beside the notch against those under full bump cover
+    for rail in RAILS:
+        if ('bvh_builder', rail) not in worst:
+            continue
+        missing = [lane for lane in NOTCH_LANES + COVERED_LANES if (rail, lane) not in lane_rows]
+        if missing:
+            failures.append(f'notch {rail}: the top\'s map has no row for lane {", ".join(map(str, missing))}')
+            continue
+        own = worst.get(('bvh_lane', rail), 0.0)
+        print(f'     notch       {rail}: ' + ', '.join(f'lane {lane} {lane_rows[rail, lane]:.3f} %' for lane in sorted(NOTCH_LANES + COVERED_LANES))
+              + ' at the lane\'s pins in the top\'s map')
+        notch = max((lane_rows[rail, lane], lane) for lane in NOTCH_LANES)
+        cover = max((lane_rows[rail, lane], lane) for lane in COVERED_LANES)
+        print(f'     notch       {rail}: worst beside the notch lane {notch[1]} {notch[0]:.3f} %, worst under full cover '
+              f'lane {cover[1]} {cover[0]:.3f} %, difference {notch[0] - cover[0]:+.3f} % '
+              f'(with the lane\'s own {own:.3f} %: {notch[0] + own:.3f} % against {cover[0] + own:.3f} %)')
 
     for failure in failures:
         print(f'FAIL {failure}')
