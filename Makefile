@@ -31,3 +31,4 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/doc.mk
+include flow/handoff.mk

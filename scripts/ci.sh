@@ -34,6 +34,7 @@ function_checks() {
   step xcheck make xcheck XCHECK_DIR="$out/xcheck"
   step xcheck_bad make xcheck-bad XCHECK_DIR="$out/xcheck"
   step drc_map_bad make drc-map-bad DRC_MAP_DIR="$out/drc_map"
+  step ir_maps_bad make ir-maps-bad IR_DIR="$out/ir"
 }
 
 flow_checks() {
