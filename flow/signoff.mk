@@ -36,3 +36,4 @@ signoff-scripts:
 	@$(call own_check,xcheck)
 	@$(call own_check,scan-shift-final)
 	@$(call own_check,macro-spacing)
+	@$(call own_check,handoff)

@@ -19,10 +19,16 @@ foreach corner {slow fast} { read_spef -corner $corner $out/5_route.spef }
 # leaf drivers of the clock tree that gave more than ECO_CLOCK_SLEW at typical (eco_clocks.tcl) take the
 # faster flavour of their cell before the snapshot, so that their routed nets are kept
 set swapped 0
+set ::clock_splits {}
 set handle [open $reports/eco_clock_drivers.txt]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign [regexp -all -inline {\S+} $line] name master faster
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "split"} {
+    lappend ::clock_splits [lindex $fields 1]
+    continue
+  }
+  lassign $fields name master faster
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "eco: $name is not a $master" }
   set new [[ord::get_db] findMaster $faster]
@@ -35,6 +41,74 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "eco: $swapped clock-tree drivers swapped to a faster flavour"
 
+# Drivers still over the limit as SLVT drive long leaf nets. Once the incremental route has started,
+# each one's registers are cut in two halves along the longer side of their spread; the driver moves to
+# the centre of the first half and a copy of it, on the same inputs, drives the second from its centre.
+# Both, their nets and the moved registers' pins are then new or changed, so the ECO routes them again.
+proc split_clock_drivers {} {
+  set block [ord::get_db_block]
+  foreach name $::clock_splits {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no clock driver $name to split" }
+    set output ""
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} { set output $iterm } elseif {[$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { error "eco: [[$iterm getInst] getName] has no pin shape on [$net getName]" }
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} { error "eco: $name drives [llength $sinks] pins, too few to split" }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set first [lrange $sinks 0 [expr {$half - 1}]]
+    set second [lrange $sinks $half end]
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    if {$copy eq "NULL"} { error "eco: cannot create ${name}_split" }
+    foreach iterm $inputs {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_split_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach sink $second {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {cell group} [list $inst $first $copy $second] {
+      set count [llength $group]
+      set cx [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double($count))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double($count))}]
+      $cell setLocation [expr {$cx - [[$cell getMaster] getWidth] / 2}] [expr {$cy - [[$cell getMaster] getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "eco: %s split, %d and %d registers" $name [llength $first] [llength $second]]
+  }
+}
+
+# The lane's routed builds stamp flow/common/eco.tcl, so the file stays as it is: the top sources a copy
+# with the split added after the line that starts the incremental route.
+set handle [open flow/common/eco.tcl]
+set text [read $handle]
+close $handle
+set start "global_route -start_incremental\n"
+if {[string first $start $text] < 0 || [string first $start $text] != [string last $start $text]} {
+  error "eco: flow/common/eco.tcl does not start the incremental route exactly once"
+}
+set handle [open $out/eco_round.tcl w]
+puts -nonewline $handle [string map [list $start "${start}split_clock_drivers\n"] $text]
+close $handle
+
 source flow/common/eco_access.tcl
 eco_access_clear
-eco_access_run flow/common/eco.tcl
+eco_access_run $out/eco_round.tcl
