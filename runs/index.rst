@@ -3,8 +3,10 @@ Runs
 
 Each row is a run of the flow that decided something. WNS and TNS are
 setup at SS with 5% OCV and 35 ps uncertainty, hold is at FF; both are from
-the stage reached, with placement parasitics before routing. The records
-beside this table give the cause and fix of each.
+the stage reached, with placement parasitics before routing. Area is the
+standard-cell area at the stage reached, without the macros (the SRAMs,
+and the lanes at the top level) and without tap, end-cap and filler cells.
+The records beside this table give the cause and fix of each.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,7 @@ beside this table give the cause and fix of each.
      - Overflow
      - DRC
      - Cells
+     - Area
      - Record
    * - lane first placement, scripts ``beda78e``
      - ``bvh_lane``
@@ -28,6 +31,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 39,851
+     - not recorded
      - lane_first_placement.rst
    * - top first placement
      - ``bvh_builder``
@@ -38,6 +42,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 47,222
+     - not recorded
      - top_first_placement.rst
    * - top placement, scripts ``bd71a54``
      - ``bvh_builder``
@@ -48,6 +53,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 48,485
+     - not recorded
      - top_first_placement.rst
    * - climber count, RTL ``fe19786``
      - ``bvh_lane``
@@ -58,6 +64,7 @@ beside this table give the cause and fix of each.
      - 
      - 
      - 30,212 to 49,062
+     - not recorded
      - climbers.rst
    * - lane back-end trial, scripts ``4fe3007``
      - ``bvh_lane``
@@ -68,6 +75,7 @@ beside this table give the cause and fix of each.
      - 0
      - 17,676 after one pass
      - 45,710
+     - not recorded
      - lane_back_end_trial.rst
    * - top clock tree, scripts ``0744c38``, interim lane views
      - ``bvh_builder``
@@ -78,6 +86,7 @@ beside this table give the cause and fix of each.
      - 
      - not routed
      - 56,657
+     - not recorded
      - top_clock_tree.rst
    * - top global route, scripts ``0744c38``, interim lane views
      - ``bvh_builder``
@@ -88,6 +97,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 56,657
+     - not recorded
      - top_clock_tree.rst
    * - lane to GDS, scripts ``1597752``
      - ``bvh_lane``
@@ -98,6 +108,7 @@ beside this table give the cause and fix of each.
      - 0
      - 0 (router)
      - 45,110
+     - 5,321 um²
      - lane_route.rst
    * - top clock tree, scripts ``0a2c96e``, routed lane views
      - ``bvh_builder``
@@ -108,6 +119,7 @@ beside this table give the cause and fix of each.
      - 
      - not routed
      - 60,596
+     - not recorded
      - top_route.rst
    * - top global route, scripts ``f4879ce``, no hold repair
      - ``bvh_builder``
@@ -118,6 +130,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 61,917
+     - not recorded
      - top_route.rst
    * - lane grid with row-end pairs, scripts ``756b976``
      - ``bvh_lane``
@@ -128,6 +141,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 
+     - not recorded
      - lane_grid_trial.rst
    * - top detailed route, scripts ``f4879ce``, signals from M1
      - ``bvh_builder``
@@ -138,6 +152,7 @@ beside this table give the cause and fix of each.
      - 0
      - 51,968 after one pass
      - 61,917
+     - not recorded
      - top_route.rst
    * - top global route, scripts ``51734f1``, signals from M2
      - ``bvh_builder``
@@ -148,6 +163,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 62,163
+     - not recorded
      - top_route.rst
    * - top detailed route, scripts ``51734f1``, signals from M2
      - ``bvh_builder``
@@ -158,6 +174,7 @@ beside this table give the cause and fix of each.
      - 0
      - 13,386 after three passes
      - 62,163
+     - not recorded
      - top_route.rst
    * - lane second grid, scripts ``f346347`` (``build/dev_lane_ir2``)
      - ``bvh_lane``
@@ -168,6 +185,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 
+     - not recorded
      - lane_grid_trial.rst
    * - lane second pass, scripts ``7cf4374`` (``build/lane_v1``)
      - ``bvh_lane``
@@ -178,6 +196,7 @@ beside this table give the cause and fix of each.
      - 0
      - 0
      - 43,861
+     - 5,174 um²
      - lane_second_pass.rst
    * - top on the second lane's views, scripts ``fc113ee``, a quarter held back in global route
      - ``bvh_builder``
@@ -188,6 +207,7 @@ beside this table give the cause and fix of each.
      - not cleared
      - not routed
      - 65,817 (tree)
+     - not recorded
      - top_route.rst
    * - the same tree stage, scripts ``e596f3f``, a tenth held back in global route
      - ``bvh_builder``
@@ -198,6 +218,7 @@ beside this table give the cause and fix of each.
      - not cleared
      - not routed
      - 65,817 (tree)
+     - not recorded
      - top_route.rst
    * - top with channels kept free and a tree of 170 leaf delays, scripts ``51a9c97`` (``build/top_v2``)
      - ``bvh_builder``
@@ -208,6 +229,7 @@ beside this table give the cause and fix of each.
      - 0
      - 10,592 after two passes
      - 70,881
+     - not recorded
      - top_route.rst
    * - lane third build, scripts ``498498e`` (``build/lane_v2``)
      - ``bvh_lane``
@@ -218,6 +240,7 @@ beside this table give the cause and fix of each.
      - 0
      - 0
      - 43,117
+     - 5,099 um²
      - lane_third_pass.rst
    * - top on the landed tree, scripts ``5c3c8e5`` (``build/top_v3``)
      - ``bvh_builder``
@@ -228,6 +251,7 @@ beside this table give the cause and fix of each.
      - 0
      - 0 after 14 passes
      - 70,633
+     - 11,342 um²
      - top_route.rst, top_first_signoff.rst
    * - top with named registers, the grid on the bump plan and repair_timing off the lane-crossing nets, scripts ``a3dd971`` (``build/top_v5``)
      - ``bvh_builder``
@@ -238,6 +262,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 69,794
+     - not recorded
      - top_first_signoff.rst
    * - the same with the short branch chain's repeater beside the port, scripts ``4877932`` (``build/top_v5``, tree stage and global route again)
      - ``bvh_builder``
@@ -248,6 +273,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 69,886
+     - 11,286 um²
      - top_first_signoff.rst
    * - the planned top clock tree on build/top_v5's placement, scripts ``1e9aed5`` (``build/dev_cts2``)
      - ``bvh_builder``
@@ -258,6 +284,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 60,068
+     - not recorded
      - top_clock_plan.rst
    * - the same with the clock on M6 and M7 (``build/dev_grt_m6``)
      - ``bvh_builder``
@@ -268,6 +295,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 60,375
+     - not recorded
      - top_clock_plan.rst
    * - the first RTL change after freeze on the planned tree, RTL ``fd7a4d0`` (``build/top_v6``)
      - ``bvh_builder``
@@ -278,6 +306,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 60,196
+     - not recorded
      - top_clock_plan.rst
    * - the same placement with gate groups split within 25 um, scripts ``d256c50`` (``build/dev_cts3``)
      - ``bvh_builder``
@@ -288,6 +317,7 @@ beside this table give the cause and fix of each.
      - not routed
      - not routed
      - 58,158
+     - not recorded
      - top_clock_plan.rst
    * - RTL ``78ad57a`` with u_load_north, u_pair45 and the rebase of lanes 4 and 5 moved into the strip after placement (``build/top_v7``)
      - ``bvh_builder``
@@ -298,6 +328,7 @@ beside this table give the cause and fix of each.
      - 845,767 gcells
      - not routed
      - 70,025 at the tree stage
+     - not recorded
      - commit d69d1b1; the build was lost with its machine
    * - the same RTL without the move, scripts ``d69d1b1`` on the lane views with slew tables (``build/top_v8a``)
      - ``bvh_builder``
@@ -308,6 +339,7 @@ beside this table give the cause and fix of each.
      - not routed
      - not routed
      - 65,583
+     - not recorded
      - the build was lost with its machine
    * - the lane rebuilt by make from committed files on a new machine, scripts ``293ab2d`` (``build/bvh_lane``), and its sign-off
      - ``bvh_lane``
@@ -318,6 +350,7 @@ beside this table give the cause and fix of each.
      - 0
      - 0
      - 43,117
+     - 5,099 um²
      - runs/reports/lane_rebuild_signoff.txt
    * - runs over lanes 0 and 1 on M7 built at placement, on views of the lane's routed database before its ECO (``build/dev_p1``)
      - ``bvh_builder``
@@ -328,6 +361,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 64,848
+     - not recorded
      - top_crossing.rst
    * - runs up the three channels, two repeaters each (``build/dev_p1``)
      - ``bvh_builder``
@@ -338,6 +372,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 67,746
+     - not recorded
      - top_crossing.rst
    * - the same with electrical repair after the last reroute (``build/dev_p2``)
      - ``bvh_builder``
@@ -348,6 +383,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 67,534
+     - not recorded
      - top_crossing.rst
    * - the same with setup and hold repair after it (``build/dev_p3``, global route on build/dev_p2's tree stage)
      - ``bvh_builder``
@@ -358,6 +394,7 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 67,541
+     - not recorded
      - top_crossing.rst
    * - the top of this period's scripts on the rebuilt lane's final views (``build/bvh_builder``, make top-grt)
      - ``bvh_builder``
@@ -368,4 +405,5 @@ beside this table give the cause and fix of each.
      - 0
      - not routed
      - 68,297
+     - 10,839 um²
      - top_crossing.rst, reports/top_grt_runs.txt
