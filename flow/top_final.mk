@@ -6,6 +6,8 @@ TOP_LANE_GDS ?= $(dir $(TOP_LANE_LEF))6_final.gds
 top_drt_settings = TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
 # TOP_ECO = 0 takes the routed database through unchanged, for a first pass whose misses sign-off is to list
 TOP_ECO ?= 1
+# pins that stopped earlier ECO routes of this build with DRT-1231; their nets are routed again from the start
+TOP_ECO_ACCESS ?= flow/top/eco_access.txt
 top_eco_settings = ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO)
 top_final_settings = TOP_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
@@ -34,7 +36,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/drt.sha
 
 # ECO on the routed top: repair on extracted parasitics, and the touched nets routed again
 $(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(TOP_TREE_LANE_LIB_SLOW) $(TOP_TREE_LANE_LIB_FAST) $(TOP_SDC) \
-    flow/top/eco.tcl flow/top/eco_clocks.tcl flow/common/eco.tcl flow/common/eco_access.tcl flow/common/extract.tcl flow/common/platform.tcl FORCE
+    $(TOP_ECO_ACCESS) flow/top/eco.tcl flow/top/eco_clocks.tcl flow/common/eco.tcl flow/common/eco_access.tcl flow/common/extract.tcl flow/common/platform.tcl FORCE
 	$(call content_stamp,$(top_eco_settings))
 
 $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
@@ -50,7 +52,7 @@ else
 	  openroad -no_init -threads $(THREADS) -exit flow/top/eco_clocks.tcl > $(TOP_OUT)/logs/5_3_eco_clocks.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/5_3_eco_clocks.log; exit 1; }
 	@grep '^eco_clocks:' $(TOP_OUT)/logs/5_3_eco_clocks.log
-	@rm -f $(TOP_OUT)/reports/5_3_eco_access.txt
+	@grep -v '^#' $(TOP_ECO_ACCESS) > $(TOP_OUT)/reports/5_3_eco_access.txt
 	@# run again, up to three times, while the router stops with DRT-1231 at pins that the session then lists
 	@for try in 1 2 3; do \
 	  $(TOP_FINAL_ENV) $(top_eco_settings) ECO_LOG=$(TOP_OUT)/logs/5_3_eco.log ECO_ACCESS=$(TOP_OUT)/reports/5_3_eco_access.txt \
