@@ -259,9 +259,15 @@ shows it closed, or what is still open.
      - The top's detailed route takes 5 hours and 14 passes at eight
        threads, from 49,743 markers after the first pass.
      - medium
-     - Open. The M5 straps already stand at 10.8 um. The first pass's
-       markers are to be mapped before the next route.
-     - not yet closed
+     - The runs across the lane row, the planned tree and the repair after
+       the last reroute at global route left build/bvh_builder with 42,002
+       markers after the first pass. Its route ended clean after 13 passes
+       in 99 minutes on 12 threads. The first pass's markers lie in the
+       spine's top rows under lanes 1 to 3, where the spine's middle holds
+       36 to 54% cell area against 2 to 9% along the rest. Spreading that
+       logic is left to the next placement.
+     - runs/top_routed.rst (``make drc-map`` on the first pass,
+       runs/reports/top_drt_pass0_markers.txt)
    * - C9
      - 39,348 cells after synthesis and 70,633 at global route against an
        estimate of about 15,000.

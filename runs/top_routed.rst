@@ -1,0 +1,103 @@
+The planned top routed
+======================
+
+build/bvh_builder is the top of the current RTL on the planned clock tree,
+with the runs across the lane row, built by make from the scripts of commit
+24f7978 up to global route on the rebuilt lane's final views
+(runs/top_crossing.rst). This record takes it through detailed routing, the
+routed ECO and sign-off.
+
+Detailed route
+--------------
+
+The route started from global route with no overflow, setup +0.2 ps at SS,
+hold -0.7 ps at FF and 22 pins over their slew limit. It ran on 12 threads
+with little else on the machine and ended clean after 13 passes::
+
+   [INFO DRT-0199]   Number of violations = 42002.    (first pass, 26 min)
+   [INFO DRT-0199]   Number of violations = 10269.    (28 min)
+   [INFO DRT-0199]   Number of violations = 8972.     (13 min)
+   [INFO DRT-0199]   Number of violations = 1339.     (11 min)
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations                       0
+   runtime                          5956.88 s elapsed, 18078872 kB peak
+   [INFO ANT-0002] Found 0 net violations.
+
+The route took 99 minutes, against 5 hours and 14 passes on eight threads
+for build/top_v3, and peaked at 17.7 GB.
+
+The router's report of its first pass (37,677 markers) was mapped by rule
+and layer with ``make drc-map`` (runs/reports/top_drt_pass0_markers.txt and
+the picture beside it). Every marker lies outside the macros, nearly all on
+M2 to M4, and the densest bins are in the spine's top rows under lanes 1 to 3
+(x 340 to 520 um, y 40 to 55 um). The spine's cell density explains the
+place. In 40 um columns below the lane row the cells cover 36 to 54% of the
+area and carry 12 to 17 pins per um² between x 320 and 520 um, against 2 to
+9% elsewhere along the spine (runs/reports/top_spine_density.txt). The input
+and output ports, the merge centre and the distributor sit there beside the
+stream pins, and the lanes' bottom-edge pins and the runs' drivers take the
+rows above them. Spreading that logic along the spine is left to the next
+placement, since any change before global route would rebuild this top.
+
+Clock-pin slew after routing
+----------------------------
+
+Sign-off limits clock-pin slew to 60 ps at TT. With the routed wires
+extracted, 1,627 of the 14,885 register clock pins read over it, behind 131
+copies of the RVT clock gate (ICGx4, up to 32 registers each) and two LVT
+leaf buffers, worst 82.3 ps. The tree stage had sized these drivers on the
+placement estimate, which gave 70.4 ps at worst.
+
+The ECO now starts from a session at TT alone on the extracted wires
+(flow/top/eco_clocks.tcl). Each leaf driver whose registers see more than
+55 ps takes the next faster flavour of its cell, RVT to LVT and then LVT to
+SLVT, and the pins are measured again after each round. A flavour keeps the
+cell's outline and pins, so these drivers keep their routed wires. Drivers
+still over 55 ps as SLVT drive long leaf nets. The ECO splits their
+registers in two halves along the longer side of their spread, moves the
+driver to the centre of the first half, and gives the second half a copy of
+the driver at its centre::
+
+   eco_clocks: round 1, 3572 of 14885 clock pins over 55.0 ps behind 133 drivers, worst 82.3 ps, 1627 pins over 60 ps
+   eco_clocks: round 2, 850 of 14885 clock pins over 55.0 ps behind 39 drivers, worst 76.6 ps, 426 pins over 60 ps
+   eco_clocks: round 3, 399 of 14885 clock pins over 55.0 ps behind 20 drivers, worst 76.6 ps, 125 pins over 60 ps
+   eco_clocks: 133 drivers to a faster flavour, 20 over the limit as SLVT to be split
+
+A first ECO with one round of swaps and no split was stopped in its
+detailed route, since it would have left 426 pins over the limit.
+
+Routed ECO
+----------
+
+The ECO reads the routed database with its extracted wires at SS and FF,
+after the clock drivers have taken their faster flavours::
+
+   setup WNS (slow)       -104.0 ps
+   setup TNS (slow)      -2017.4 ps
+   hold WNS (fast)          -7.5 ps
+   hold TNS (fast)         -52.4 ps
+   max slew violations      1214
+
+Setup at SS is 104 ps worse than at global route, where it was +0.2 ps, and
+the worst path ends at u_pair45's queue select register. Once the clock
+drivers are split, repair_design buffers 751 nets over their slew limit
+(427 buffers, 67 resized), repair_timing resizes 130 cells for setup and
+inserts 160 hold buffers, all on its own figures without the wires of the
+new nets::
+
+   eco: 607 cells more than before, 2701 nets routed again
+
+The ECO's detailed route then starts from the 2,701 touched nets, and its
+first pass found about 24,000 markers, most where the first route had them.
+Three tries stopped in the router's first to third pass, 30 to 45 minutes
+in, each at a scan pin of a flop in the spine that had no access point::
+
+   [ERROR DRT-1231] Pin u_load_east2.payload_out\[502\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin u_centre.g_pair_buffer\[1\].u_buffer.spare_data\[189\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin u_centre.g_pair_buffer\[0\].u_buffer.spare_data\[70\]_reg/SI does not have access point
+
+The make rule runs the ECO again after each such stop, with the nets of the
+named cell and of every cell within 1 um of it routed again from the start.
+The three pins are now kept in flow/top/eco_access.txt, so that a rebuild
+clears all three in its first try.

@@ -16,17 +16,16 @@ notes).
 
 ## Targets and results
 
-The lane is signed off. This period's rebuild of it from the committed
-files (build/bvh_lane) gives SIGNOFF PASS bvh_lane with every check passed,
-DRC and LVS included, with the same figures as its third build
-(runs/reports/lane_rebuild_signoff.txt, runs/lane_third_pass.rst). The top
-is not signed off. Its only routed build and full sign-off are still
+The lane is signed off. Its rebuild from the committed files
+(build/bvh_lane) gives SIGNOFF PASS bvh_lane with every check passed, DRC and
+LVS included (runs/reports/lane_rebuild_signoff.txt, runs/lane_third_pass.rst).
+The top is not signed off. Its only full sign-off is still that of
 build/top_v3 (old clock tree and RTL), which ended SIGNOFF OPEN with every
 miss on signoff/pending (runs/top_first_signoff.rst). The top of the current
 RTL, planned clock tree and runs across the lane row (build/bvh_builder,
-scripts of commit 24f7978) has reached global route with setup and hold
-within the gate for detailed routing, and is not detailed-routed
-(runs/top_crossing.rst). Figures in the table name their build and record.
+scripts of commit 24f7978 to global route) is now detailed-routed with no
+router marker, and its routed ECO and sign-off are under way
+(runs/top_routed.rst). Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -71,12 +70,16 @@ Closed:
 
 Open:
 
-- the top's detailed route, ECO, views and sign-off on the current RTL.
-  build/bvh_builder's global route has no overflow, +0.2 ps setup and
-  -0.7 ps hold, but 22 pins over their slew limit, 19 of them lane inputs;
-  they are left to the routed ECO. The top's last detailed route took
-  5 hours and 14 passes (C8); the route's markers of each pass are now kept
-  and mapped (`make drc-map`);
+- the top's routed ECO, views and sign-off on the current RTL.
+  build/bvh_builder's detailed route ended with no marker after 13 passes
+  in 99 minutes on 12 threads (C8). Its extracted wires gave setup
+  -104.0 ps at SS, hold -7.5 ps at FF, 1,214 slew pins and 1,627 register
+  clock pins over 60 ps at TT, which the routed ECO repairs: faster
+  flavours for the leaf clock drivers, a split of the 20 longest leaf nets,
+  slew, setup and hold repair, and the touched nets routed again. Its
+  detailed route stopped three times with DRT-1231 (a pin without access
+  point, scan pins in the spine), each pin now cleared from the start
+  (runs/top_routed.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
@@ -114,11 +117,12 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the scripts below |
 | `make LANE_DIR=build/X lane-gds lane-views-final`, `signoff run signoff/bvh_lane.toml -D lane=build/X --out build/signoff/X` | a lane built and judged in a folder of its own, leaving the lane that the top is built on alone |
 | `make TOP_OUT=build/Y TOP_LANE_LEF=build/X/bvh_lane.lef TOP_LANE_LIB_SLOW=build/X/bvh_lane_place_slow.lib TOP_LANE_LIB_FAST=build/X/bvh_lane_place_fast.lib TOP_TREE_LANE_LIB_SLOW=build/X/bvh_lane_slow.lib TOP_TREE_LANE_LIB_FAST=build/X/bvh_lane_fast.lib top-grt` | the top built in a folder of its own on the views of the lane in build/X (build/top_v2 was built so on build/lane_v1) |
-| `make flat-timing`, `make targets`, `make ir-maps` | flat timing across the hierarchy, SLVT share, utilisation and channels, and the IR maps of both levels, on the sign-off runs |
+| `make flat-timing`, `make targets`, `make ir-maps` | flat timing across the hierarchy, SLVT share, utilisation and channels, and the IR maps of both levels with the notch probe (the lanes beside the notch against those under full bump cover), on the sign-off runs |
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
 | `make views-lef`, `make views-lib`, `make views-gds`, `make views-lane-lib` | the builder's and the lane's views read as a user reads them, against the routed builds |
 | `make cell-breakdown`, `make drc-map` | the top's cells by class, and a detailed-route pass's markers by rule and layer over the macros |
-| `make flat-timing-bad`, `make targets-bad`, `make ir-maps-bad`, `make xcheck-bad`, `make scan-shift-bad`, `make views-lane-lib-bad`, `make drc-map-bad`, `make cell-breakdown-bad` | each script on a bad input, which it must reject |
+| `make handoff` | the hand-off views of both levels gathered in build/handoff, each checked to be of its kind, with a manifest of sizes, sha256 and commit |
+| `make flat-timing-bad`, `make targets-bad`, `make ir-maps-bad`, `make xcheck-bad`, `make scan-shift-bad`, `make views-lane-lib-bad`, `make drc-map-bad`, `make cell-breakdown-bad`, `make handoff-bad` | each script on a bad input, which it must reject |
 | `python3 model/make_cases.py --check` | the generated cases match their generator |
 
 Results go to `build/`, which is not kept in the repository. On this
