@@ -245,7 +245,11 @@ shows it closed, or what is still open.
      - Hold is repaired at the tree stage and at global route with the
        planned tree: -8.7 ps at build/dev_cts2's global route, with hold
        buffers well below the old tree's.
-     - runs/top_clock_plan.rst; the routed ECO is still to run
+     - runs/top_clock_plan.rst. The routed ECO is a scripted stage (make
+       top-eco) that repairs on the extracted wires and routes the 2,701
+       nets that it touches on build/bvh_builder, after faster flavours and
+       splits for the leaf clock drivers. Its route stopped four times with
+       DRT-1231 at scan pins in the spine, and it has not yet ended
    * - C7
      - 68 markers of M4.S.2 in the top's DRC.
      - low

@@ -407,3 +407,14 @@ The records beside this table give the cause and fix of each.
      - 68,297
      - 10,839 um²
      - top_crossing.rst, reports/top_grt_runs.txt
+   * - the same top detailed-routed (``build/bvh_builder``, make top-route), timed on its extracted wires at the ECO's start
+     - ``bvh_builder``
+     - detailed route
+     - -104.0
+     - -2,017.4
+     - -7.5
+     - 0
+     - 0 router markers (13 passes, 99 min)
+     - 68,297
+     - 10,839 um²
+     - top_routed.rst, reports/top_drt_pass0_markers.txt

@@ -30,10 +30,10 @@ router marker, and its routed ECO and sign-off are under way
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top +0.2 ps at global route (build/bvh_builder); top -218.8 ps in its sign-off of build/top_v3 (no ECO, old tree and RTL), flat timing -370.2 ps there | runs/reports/lane_rebuild_signoff.txt, runs/top_crossing.rst, runs/top_first_signoff.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -0.7 ps at global route (build/bvh_builder, one endpoint); -55.9 ps in build/top_v3's sign-off | as above |
-| slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 22 pins at global route (build/bvh_builder: 19 lane inputs, worst 57.9 ps at FF), 1,714 pins in build/top_v3's sign-off | as above |
-| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top flops 776 to 926 ps at SS at global route (build/bvh_builder), not judged; build/top_v3 port skew 111.8 ps, 18 clock pins over 60 ps | as above |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top +0.2 ps at global route and -104.0 ps on its extracted routed wires before the ECO (build/bvh_builder); top -218.8 ps in its sign-off of build/top_v3 (no ECO, old tree and RTL), flat timing -370.2 ps there | runs/reports/lane_rebuild_signoff.txt, runs/top_crossing.rst, runs/top_routed.rst, runs/top_first_signoff.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -0.7 ps at global route (build/bvh_builder, one endpoint), -7.5 ps routed before the ECO; -55.9 ps in build/top_v3's sign-off | as above |
+| slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 22 pins at global route (build/bvh_builder: 19 lane inputs, worst 57.9 ps at FF), 1,214 routed before the ECO, 1,714 pins in build/top_v3's sign-off | as above |
+| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top flops 776 to 926 ps at SS at global route (build/bvh_builder), 1,627 register clock pins over 60 ps at TT routed before the ECO (worst 82.3 ps, behind 133 leaf drivers); build/top_v3 port skew 111.8 ps, 18 clock pins over 60 ps | as above |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed | lane sign-off, size |
 | top cells | ceiling 30,000, about 15,000 estimated, corrected to about 43,000 after synthesis | 43,354 after synthesis, 68,297 at global route (build/bvh_builder; 14,885 flops, 28,286 logic cells, the rest buffers of repair, hold, scan, clock and the runs) | runs/reports/top_cell_breakdown_grt.txt |
 | lane utilisation | 53% | 53.07% placed, 54.2% routed | `make targets` on build/lane_v2; lane final report |
@@ -77,9 +77,9 @@ Open:
   clock pins over 60 ps at TT, which the routed ECO repairs: faster
   flavours for the leaf clock drivers, a split of the 20 longest leaf nets,
   slew, setup and hold repair, and the touched nets routed again. Its
-  detailed route stopped three times with DRT-1231 (a pin without access
-  point, scan pins in the spine), each pin now cleared from the start
-  (runs/top_routed.rst);
+  detailed route stopped four times with DRT-1231 (a pin without access
+  point, scan pins in the spine), and the ECO is run again with each such
+  pin's nets cleared from the start (runs/top_routed.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
@@ -131,11 +131,12 @@ synthesis to its final views at eight threads, not counting a restart after
 a memory kill, most of it in detailed routing (32 minutes, 20 GB) and two
 ECO rounds (about 35 and 22 minutes), and its sign-off 30 minutes with four
 jobs. The top's placement takes about 3 minutes, its tree stage 6 and its
-global route with repair 31 minutes at six to eight threads. Its last detailed route took 5 hours for 14 passes on eight
-threads of an older machine (about 18 GB), and its full sign-off 72 minutes
-with ten jobs there, with about 20 GB in its own process, so it needs the
+global route with repair 31 minutes at six to eight threads. Its detailed
+route took 99 minutes for 13 passes on 12 threads (17.7 GB), and each try
+of its ECO about 45 minutes with 21 GB. build/top_v3's full sign-off took
+72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
-`make ci` on a clean clone of commit 24f7978 passed all 18 of its steps in
+`make ci` on a clean clone of commit a722a93 passed all 19 of its steps in
 about 15 minutes with three threads for the flow and three jobs for
 sign-off; the commits after it change README, doc/ and runs/ only.
