@@ -248,8 +248,8 @@ shows it closed, or what is still open.
      - runs/top_clock_plan.rst. The routed ECO is a scripted stage (make
        top-eco) that repairs on the extracted wires and routes the 2,701
        nets that it touches on build/bvh_builder, after faster flavours and
-       splits for the leaf clock drivers. Its route stopped four times with
-       DRT-1231 at scan pins in the spine, and it has not yet ended
+       splits for the leaf clock drivers. Its route stopped five times with
+       DRT-1231 at scan pins of flops, and it has not yet ended
    * - C7
      - 68 markers of M4.S.2 in the top's DRC.
      - low

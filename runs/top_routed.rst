@@ -89,19 +89,22 @@ new nets::
    eco: 607 cells more than before, 2701 nets routed again
 
 The ECO's detailed route then starts from the 2,701 touched nets, and its
-first pass found about 24,000 markers, most where the first route had them.
-Four tries stopped in the router's second or third pass, 30 to 45 minutes
-in, each at a scan pin of a flop in the spine that had no access point::
+first pass found 23,849 to 25,186 markers in each try.
+Five tries stopped in the router's second or third pass, 30 to 45 minutes
+in, each at a scan pin of a flop that had no access point::
 
    [ERROR DRT-1231] Pin u_load_east2.payload_out\[502\]_reg/SE does not have access point
    [ERROR DRT-1231] Pin u_centre.g_pair_buffer\[1\].u_buffer.spare_data\[189\]_reg/SE does not have access point
    [ERROR DRT-1231] Pin u_centre.g_pair_buffer\[0\].u_buffer.spare_data\[70\]_reg/SI does not have access point
    [ERROR DRT-1231] Pin u_out_port.g_entry\[0\].stored\[380\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin u_load_west2.payload_out\[167\]_reg/SE does not have access point
 
 The make rule runs the ECO again after each such stop, up to three times,
 with the nets of the named cell and of every cell within 1 um of it routed
 again from the start. The first three pins are kept in
-flow/top/eco_access.txt, so that a rebuild clears them in its first try; the
-fourth stopped that first try of the second make run, whose second try is
-the ECO of this build. Each stop costs a whole try, and no cause was found
-in the router's log (its pin-access step reports no failed pin).
+flow/top/eco_access.txt, so that a rebuild clears them in its first try.
+The fourth and fifth stopped the first and second tries of the second make
+run, whose third try was still routing when this record was written. Each
+stop costs a whole try, and no cause was found in the router's log (its
+pin-access step reports no failed pin). Every stop so far is at the scan
+enable or scan input of a scan flop (SDFHx1).

@@ -77,8 +77,8 @@ Open:
   clock pins over 60 ps at TT, which the routed ECO repairs: faster
   flavours for the leaf clock drivers, a split of the 20 longest leaf nets,
   slew, setup and hold repair, and the touched nets routed again. Its
-  detailed route stopped four times with DRT-1231 (a pin without access
-  point, scan pins in the spine), and the ECO is run again with each such
+  detailed route stopped five times with DRT-1231 (a pin without access
+  point, each at a scan flop's scan pin), and the ECO is run again with each such
   pin's nets cleared from the start (runs/top_routed.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
