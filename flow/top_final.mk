@@ -8,7 +8,9 @@ top_drt_settings = TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
 TOP_ECO ?= 1
 # pins that stopped earlier ECO routes of this build with DRT-1231; their nets are routed again from the start
 TOP_ECO_ACCESS ?= flow/top/eco_access.txt
-top_eco_settings = ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO)
+# TOP_ECO_ROUTE_ALL = 1 routes the whole top again after the repair, from the guides (flow/top/eco.tcl says why)
+TOP_ECO_ROUTE_ALL ?= 1
+top_eco_settings = ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL)
 top_final_settings = TOP_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 # the routed top is timed with the lane views that its tree was balanced on

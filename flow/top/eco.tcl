@@ -105,8 +105,35 @@ set start "global_route -start_incremental\n"
 if {[string first $start $text] < 0 || [string first $start $text] != [string last $start $text]} {
   error "eco: flow/common/eco.tcl does not start the incremental route exactly once"
 }
+# The incremental route of the repaired nets alone stopped five times in five tries with DRT-1231 on
+# build/bvh_builder, each time at the scan enable or scan input of a scan flop whose wires the ECO had
+# kept, in the first to third pass (30 to 45 minutes in). The router raises it when a worker takes in a
+# pin through a kept wire but finds none of the pin's access points inside its box; the worker boxes move
+# from pass to pass, so the pin differs from try to try and listing pins (eco_access.tcl) did not end it.
+# With ECO_ROUTE_ALL = 1 every net loses its wires after the repair and the router takes the whole design
+# from the global route's guides, as the top's own detailed route did without that stop (99 minutes on
+# 12 threads on build/bvh_builder); the timing that the repair used comes from the same guides.
+proc route_all_again {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "eco: every net routed again, $cleared nets' wires removed"
+}
+set end "global_route -end_incremental\n"
+if {[string first $end $text] < 0 || [string first $end $text] != [string last $end $text]} {
+  error "eco: flow/common/eco.tcl does not end the incremental route exactly once"
+}
+set round [string map [list $start "${start}split_clock_drivers\n"] $text]
+if {$::env(ECO_ROUTE_ALL)} {
+  set round [string map [list $end "${end}route_all_again\n"] $round]
+}
 set handle [open $out/eco_round.tcl w]
-puts -nonewline $handle [string map [list $start "${start}split_clock_drivers\n"] $text]
+puts -nonewline $handle $round
 close $handle
 
 source flow/common/eco_access.tcl
