@@ -73,11 +73,13 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_STAMPS)/pdn.sha
 	cp $(TOP_SDC) $(TOP_OUT)/2_floorplan.sdc
 
 top_place_settings = TOP_CROSS_DRIVER=BUFx8_ASAP7_75t_L TOP_CROSS_REPEATER=BUFx8_ASAP7_75t_L TOP_CROSS_RECEIVER=BUFx6f_ASAP7_75t_L \
-  TOP_CROSS_PIN_BUFFER=BUFx4_ASAP7_75t_L TOP_CROSS_REPEATERS=2
+  TOP_CROSS_PIN_BUFFER=BUFx4_ASAP7_75t_L TOP_CROSS_REPEATERS=2 TOP_STRIP_GROUP=$(TOP_STRIP_GROUP)
+# TOP_STRIP_GROUP = 1 holds the load-bus stage and merge node of lanes 4 and 5 in the north-west strip
+TOP_STRIP_GROUP ?= 1
 
 $(TOP_STAMPS)/place.sha: $(TOP_OUT)/2_floorplan.odb top-force
 	$(call top_stamp,$(TOP_OUT)/2_floorplan.odb $(TOP_LANE_LIB_SLOW) $(TOP_SDC) \
-	  flow/top/place.tcl flow/top/crossing.tcl flow/top/scan_stitch.tcl flow/common/platform.tcl flow/common/scan.tcl,$(top_place_settings))
+	  flow/top/place.tcl flow/top/strip_group.tcl flow/top/crossing.tcl flow/top/scan_stitch.tcl flow/common/platform.tcl flow/common/scan.tcl,$(top_place_settings))
 
 $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(top_place_settings) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_OUT)/logs/3_place.log 2>&1 \

@@ -36,9 +36,20 @@ dict for {row_bottom spans} $rows {
 }
 puts "place: $channels channels beside the lanes kept free of logic"
 
+# the load-bus stage and merge node of lanes 4 and 5 are held in the north-west strip (strip_group.tcl)
+source [file dirname [info script]]/strip_group.tcl
+if {$::env(TOP_STRIP_GROUP)} {
+  set strip [strip_group $strip_prefixes $strip_lanes $strip_fanout $strip_rounds]
+  set lifted [strip_lift_blockages]
+}
+
 # global placement, then scan stitching by location; ports get their buffers after the
 # stitching so that the scan ports drive through them too
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1 -bin_grid_count 512
+if {$::env(TOP_STRIP_GROUP)} {
+  strip_restore_blockages $lifted
+  strip_group_check $strip "global placement"
+}
 
 source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
@@ -67,6 +78,7 @@ puts "slew repair: [sta::max_slew_violation_count] pins over the limit after $sl
 
 optimize_mirroring
 check_placement -verbose
+if {$::env(TOP_STRIP_GROUP)} { strip_group_check $strip placement }
 
 # repair buffers need their supply pins too
 global_connect
