@@ -431,8 +431,11 @@ foreach inst [$block getInsts] {
   if {$latency eq "" || abs($latency - $reset_target) > 15.0} continue
   lappend tree_outputs [list $output $latency]
 }
+# The lanes' reset registers clear asynchronously too (DFFASRH), but launch to their lane's pin alone and
+# stay on the register tree.
 foreach inst [$block getInsts] {
   if {![string match DFFASRH* [[$inst getMaster] getName]]} continue
+  if {![string match u_reset_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set before [pin_latency [sta_pin $clock_pin] clk slow]
   if {$before eq ""} continue
