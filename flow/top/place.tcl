@@ -36,19 +36,20 @@ dict for {row_bottom spans} $rows {
 }
 puts "place: $channels channels beside the lanes kept free of logic"
 
-# the load-bus stage and merge node of lanes 4 and 5 are held in the north-west strip (strip_group.tcl)
+# global placement, then scan stitching by location; ports get their buffers after the
+# stitching so that the scan ports drive through them too
+# The load-bus stage and merge node of lanes 4 and 5 are grouped on the synthesized netlist and moved into
+# the north-west strip after global placement (strip_group.tcl). The buffers that timing-driven placement
+# added are taken out first, since they stand where the group stood; repair after the runs buffers anew.
 source [file dirname [info script]]/strip_group.tcl
 if {$::env(TOP_STRIP_GROUP)} {
   set strip [strip_group $strip_prefixes $strip_lanes $strip_fanout $strip_rounds]
-  set lifted [strip_lift_blockages]
+  set synthesized [strip_names]
 }
-
-# global placement, then scan stitching by location; ports get their buffers after the
-# stitching so that the scan ports drive through them too
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1 -bin_grid_count 512
 if {$::env(TOP_STRIP_GROUP)} {
-  strip_restore_blockages $lifted
-  strip_group_check $strip "global placement"
+  strip_unbuffer $synthesized
+  strip_move $strip
 }
 
 source [file dirname [info script]]/scan_stitch.tcl

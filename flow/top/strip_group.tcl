@@ -1,5 +1,6 @@
 # Keeps the load-bus stage and the merge node of lanes 4 and 5 in the north-west strip under those lanes,
-# as the plan's floorplan places them, by a placement region that global and detailed placement hold.
+# as the plan's floorplan places them: after global placement they are moved there, and the stage checks
+# that they stay.
 #
 # On build/bvh_builder (scripts of a722a93) the placer left u_load_north wholly in the spine (596 cells),
 # and 136 of u_pair45's 526 named cells and about 100 of each of g_rebase[4] and g_rebase[5]'s 560 there
@@ -11,12 +12,24 @@
 # The group holds every cell whose name lies under those instances. Synthesis flattens the design, so the
 # logic between their registers has no hierarchical name; a cell of it joins the group in rounds when its
 # signal nets reach group cells or the pins of lanes 4 and 5 and nothing else that is placed by name: no
-# register outside the group, no other lane, SRAM or port. Nets of more than STRIP_GROUP_FANOUT pins
-# (clock, reset, scan enable and the like) are not followed.
+# register outside the group, no other lane, SRAM or port. Nets of more than strip_fanout pins (clock,
+# reset, scan enable and the like) are not followed. At 24 pins, an inverter on a net of lane 4's rebase
+# was left where global placement had put it, in the spine, and its path crossed the lane row twice
+# (-149.6 ps after placement on build/top_p2); at 64 every net of the group is followed.
+#
+# The installed global placer's regions could not serve: it counts every blockage of the die into a
+# region's fixed area (the notch's 114,661 um2 against the strip's 28,606 um2, density -0.01), and, once
+# that was lifted, the run (build/bvh_builder, commit 9afa33d; its placer keeps the cells outside a region
+# off it with dummy cells) diverged in the region, read -904 ps into u_pair45 before the repair after
+# placement, and failed in the legaliser (DPL-0036). So global placement runs free, the group's cells that it leaves outside the strip are
+# moved into it with their x and their height above the foot of the band they stood in, and the legaliser
+# and the repair that follow take them from there. Formed after global placement, the group took in the
+# buffers that timing-driven placement had added along nets out of it, moved them to the strip and read
+# -410.7 ps after placement on build/top_p2; it is formed before, and those buffers are taken out.
 
 set strip_prefixes [list {u_load_north.} {u_pair45.} {g_rebase\[4\].} {g_rebase\[5\].}]
 set strip_lanes {u_lane4 u_lane5}
-set strip_fanout 24
+set strip_fanout 64
 set strip_rounds 8
 
 proc strip_prefixed {name prefixes} {
@@ -97,29 +110,60 @@ proc strip_group {prefixes lane_names fanout rounds} {
     if {![llength $joined]} break
   }
 
-  set region [odb::dbRegion_create $block north_west_strip]
-  if {$region eq "NULL"} { error "strip_group: cannot create the region" }
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] $row_top $notch_x $arm_foot
-  set group [odb::dbGroup_create $region north_west_strip]
-  if {$group eq "NULL"} { error "strip_group: cannot create the group" }
-  foreach name [dict keys $member] {
-    set inst [$block findInst $name]
-    $region addInst $inst
-    $group addInst $inst
-  }
+  set insts [lmap name [dict keys $member] { $block findInst $name }]
   puts [format "strip_group: %d named cells and %d of their logic kept in the strip (%.1f to %.1f um by %.1f to %.1f um)" \
     $named $joined_total [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns $notch_x] \
     [ord::dbu_to_microns $row_top] [ord::dbu_to_microns $arm_foot]]
-  return [list $region [$core xMin] $row_top $notch_x $arm_foot]
+  return [list $insts [$core xMin] $row_top $notch_x $arm_foot]
+}
+
+# names of the cells before global placement
+proc strip_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+  return $names
+}
+
+# removes the buffers that global placement added (its timing-driven passes keep their repair)
+proc strip_unbuffer {synthesized} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $synthesized [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend added [$inst getName]
+  }
+  # remove_buffers with no name takes out every buffer of the design
+  if {![llength $added]} { puts "strip_group: global placement added no buffer"; return }
+  set count [llength [[ord::get_db_block] getInsts]]
+  remove_buffers {*}$added
+  puts "strip_group: [expr {$count - [llength [[ord::get_db_block] getInsts]]}] of [llength $added] buffers that global placement added taken out"
+}
+
+# after global placement: each cell of the group outside the strip keeps its x (inside the strip's span)
+# and its height above the foot of its 60 um band, counted from the strip's foot
+proc strip_move {strip} {
+  lassign $strip insts x0 y0 x1 y1
+  set band [expr {$y1 - $y0}]
+  set moved 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} continue
+    set w [expr {[$box xMax] - [$box xMin]}]
+    set h [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max([$box xMin], $x0), $x1 - $w)}]
+    set y [expr {$y0 + ([$box yMin] % ($band - $h))}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "strip_group: $moved of [llength $insts] cells moved into the strip after global placement"
 }
 
 # every member inside the strip after placement, or the stage fails
 proc strip_group_check {strip stage} {
-  lassign $strip region x0 y0 x1 y1
+  lassign $strip insts x0 y0 x1 y1
   set outside 0
   set count 0
-  foreach inst [$region getRegionInsts] {
+  foreach inst $insts {
     incr count
     set box [$inst getBBox]
     if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
@@ -127,40 +171,7 @@ proc strip_group_check {strip stage} {
       incr outside
     }
   }
-  if {$count == 0} { error "strip_group: the region holds no cells after $stage" }
+  if {$count == 0} { error "strip_group: the group holds no cells after $stage" }
   if {$outside > 0} { error "strip_group: $outside of $count cells outside the strip after $stage" }
   puts "strip_group: all $count cells inside the strip after $stage"
-}
-
-# The global placer of this OpenROAD counts the area of every hard placement blockage into each region's
-# fixed area, wherever the blockage lies: with the notch's blockage (114,661 um2) the strip's region of
-# 28,606 um2 read a fixed area of 126,517 um2 and a target density of -0.01, and its overflow stayed at
-# 1.248 for 1,000 iterations (build/top_p2, first try). The notch has no rows, so its blockage keeps no
-# cell out that the rows do not, and it is lifted for global placement alone and put back after. The soft
-# blockages of the channels stay and are counted likewise (12,541 um2 of fixed area in the region).
-proc strip_lift_blockages {} {
-  set block [ord::get_db_block]
-  set lifted {}
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    foreach row [$block getRows] {
-      set span [$row getBBox]
-      if {[$span xMax] > [$box xMin] && [$span xMin] < [$box xMax] && [$span yMax] > [$box yMin] && [$span yMin] < [$box yMax]} {
-        error "strip_group: row [$row getName] runs under a hard placement blockage, which cannot be lifted"
-      }
-    }
-    lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-  }
-  puts "strip_group: [llength $lifted] hard placement blockages over no row lifted for global placement"
-  return $lifted
-}
-
-proc strip_restore_blockages {lifted} {
-  set block [ord::get_db_block]
-  foreach box $lifted {
-    if {[odb::dbBlockage_create $block {*}$box] eq "NULL"} { error "strip_group: cannot put back the blockage $box" }
-  }
-  puts "strip_group: [llength $lifted] hard placement blockages put back"
 }
