@@ -26,6 +26,7 @@ endef
 -include flow/top_final.mk
 include flow/bvh_lane.mk
 include flow/xcheck.mk
+include flow/power_up.mk
 include flow/ci.mk
 include flow/scan.mk
 include flow/checks.mk

@@ -437,7 +437,7 @@ all its logic runs on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top's synchroniser, through a register beside the lane
+     - reset, asserted with the top's ``rst_n`` pin and released one cycle after the top's synchronised reset, from a register beside the lane
    * - ``ld_valid``
      - in
      - 1

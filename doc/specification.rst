@@ -444,11 +444,12 @@ Reset synchronisers
 ``rst_n`` and ``ring_rst_n`` are each synchronised in their own domain by a
 ``bvh_reset_sync``, two flops that assert at once and release on the second
 clock edge after the pin rises. In test mode the synchroniser passes the pin
-straight through, so the scan tester controls the reset. These are the only
-flops with an asynchronous reset. Everything behind them is reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. The
-main reset reaches each lane's ``rst_n`` from the top's synchroniser through
-one register beside the lane (see Resets). Its release may be retimed by
+straight through, so the scan tester controls the reset. These and the six
+lane reset registers are the only flops with an asynchronous reset, and none
+of them is on a scan chain. Everything else is reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. The main reset reaches each
+lane's ``rst_n`` from the top's synchroniser through one register beside the
+lane, which the ``rst_n`` pin clears directly (see Resets). Its release may be retimed by
 further register stages along the load-bus path, since no load beat is sent
 before the first settings copy has been taken, which takes far longer.
 
@@ -674,10 +675,13 @@ clock runs and its synchronous reset takes effect. When both domains are
 reset, the first build waits for a copy taken after both releases. The
 clocks must run while their resets are asserted.
 
-Each lane takes ``rst_n`` from a register of its own placed beside it, so
-the lanes enter and leave reset one ``clk`` cycle after the rest of the main
-domain, and the synchronised reset no longer has to cross the top and the
-farthest lane's own reset fan-out in one cycle. The lag is safe because the
+Each lane takes ``rst_n`` from a register of its own placed beside it. The
+``rst_n`` pin clears the register at once, so the lanes enter reset with the
+rest of the main domain, also at power-up before the first clock edge. The
+register then takes the synchronised reset, so the lanes leave reset one
+``clk`` cycle after the rest of the main domain, and the synchronised reset
+no longer has to cross the top and the farthest lane's own reset fan-out in
+one cycle. The lag is safe because the
 top holds ``nd_ready`` and the load-bus valids low and its credit counts in
 reset in the lanes' extra cycle at the start, and the lanes' outputs are at
 their reset values in the top's first cycle after the release.

@@ -324,18 +324,18 @@ module bvh_builder
   // lane resets
   // Each lane takes the main reset through a register of its own placed beside it, so the wire from
   // the synchroniser gets a whole cycle. The registers are kept apart through synthesis. They clear
-  // with the main reset, so that a lane is held from the moment the main domain is, and release a
-  // cycle after it. A register that only sampled the main reset left each lane out of reset at the
-  // first clock edge after power-up, with whatever state its registers came up in.
+  // from the reset pin, as the synchroniser does, so that a lane is held from the moment the pin is,
+  // and take the main reset a cycle late. A register that only sampled the main reset left each lane
+  // out of reset at the first clock edge after power-up, with whatever state its registers came up in.
   logic [NUM_LANES-1:0] lane_rst_n;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_reset
     (* keep *)
-    always_ff @(posedge clk or negedge rst_main_n)
-      if (!rst_main_n)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
         lane_rst_n[lane] <= 1'b0;
       else
-        lane_rst_n[lane] <= 1'b1;
+        lane_rst_n[lane] <= rst_main_n;
   end
 
   // lanes

@@ -33,6 +33,8 @@ function_checks() {
   step function_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,coverage -j "$jobs" --out "$out/signoff_lane"
   step xcheck make xcheck XCHECK_DIR="$out/xcheck"
   step xcheck_bad make xcheck-bad XCHECK_DIR="$out/xcheck"
+  step power_up make power-up POWER_UP_DIR="$out/power_up"
+  step power_up_bad make power-up-bad POWER_UP_DIR="$out/power_up"
   step drc_map_bad make drc-map-bad DRC_MAP_DIR="$out/drc_map"
   step ir_maps_bad make ir-maps-bad IR_DIR="$out/ir"
 }
