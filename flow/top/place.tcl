@@ -43,7 +43,7 @@ puts "place: $channels channels beside the lanes kept free of logic"
 # added are taken out first, since they stand where the group stood; repair after the runs buffers anew.
 source [file dirname [info script]]/strip_group.tcl
 if {$::env(TOP_STRIP_GROUP)} {
-  set strip [strip_group $strip_prefixes $strip_lanes $strip_fanout $strip_rounds]
+  set strip [strip_group $strip_prefixes $strip_lanes $strip_fanout]
   set synthesized [strip_names]
 }
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1 -bin_grid_count 512

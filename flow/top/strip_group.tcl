@@ -10,12 +10,11 @@
 # data of lanes 4 and 5 left u_load_north in the spine (u_lane5/ld_data[15], -63.0 ps).
 #
 # The group holds every cell whose name lies under those instances. Synthesis flattens the design, so the
-# logic between their registers has no hierarchical name; a cell of it joins the group in rounds when its
-# signal nets reach group cells or the pins of lanes 4 and 5 and nothing else that is placed by name: no
-# register outside the group, no other lane, SRAM or port. Nets of more than strip_fanout pins (clock,
-# reset, scan enable and the like) are not followed. At 24 pins, an inverter on a net of lane 4's rebase
-# was left where global placement had put it, in the spine, and its path crossed the lane row twice
-# (-149.6 ps after placement on build/top_p2); at 64 every net of the group is followed.
+# logic between their registers has no hierarchical name. A cell of it joins the group when everything it
+# reaches through logic, backwards and forwards, is a group register or lane 4 or 5: no other register,
+# lane, SRAM or port. Nets of more than strip_fanout pins (clock, reset, scan enable) are not followed. A looser rule, a cell joining when its named neighbours were all in the group, took in logic of
+# the distributor's credit count on build/top_p3 and read -622.4 ps after placement, its paths crossing
+# the lane row four times.
 #
 # The installed global placer's regions could not serve: it counts every blockage of the die into a
 # region's fixed area (the notch's 114,661 um2 against the strip's 28,606 um2, density -0.01), and, once
@@ -30,7 +29,6 @@
 set strip_prefixes [list {u_load_north.} {u_pair45.} {g_rebase\[4\].} {g_rebase\[5\].}]
 set strip_lanes {u_lane4 u_lane5}
 set strip_fanout 64
-set strip_rounds 8
 
 proc strip_prefixed {name prefixes} {
   foreach prefix $prefixes {
@@ -39,7 +37,49 @@ proc strip_prefixed {name prefixes} {
   return 0
 }
 
-proc strip_group {prefixes lane_names fanout rounds} {
+proc strip_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return block }
+  if {[$master getType] ne "CORE" || [$inst isFixed]} { return other }
+  if {[$master isSequential]} { return register }
+  return logic
+}
+
+# whether every register, block or port that a cell reaches through logic, backwards or forwards, is a
+# group register or lane 4 or 5
+proc strip_cone {inst side} {
+  set name [$inst getName]
+  set memo [expr {$side eq "in" ? "::strip_in" : "::strip_out"}]
+  if {[dict exists [set $memo] $name]} { return [dict get [set $memo] $name] }
+  dict set $memo $name 0
+  set good 1
+  foreach iterm [$inst getITerms] {
+    if {$side eq "in" && ![$iterm isInputSignal]} continue
+    if {$side eq "out" && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > $::strip_fanout_limit} continue
+    if {[llength [$net getBTerms]] > 0} { set good 0; break }
+    foreach pin [$net getITerms] {
+      if {$pin eq $iterm} continue
+      if {$side eq "in" && ![$pin isOutputSignal]} continue
+      if {$side eq "out" && ![$pin isInputSignal]} continue
+      set peer [$pin getInst]
+      switch [strip_kind $peer] {
+        block { set good [expr {[$peer getName] in $::strip_lane_names}] }
+        register { set good [dict exists $::strip_member [$peer getName]] }
+        logic { set good [strip_cone $peer $side] }
+        default { set good 0 }
+      }
+      if {!$good} break
+    }
+    if {!$good} break
+  }
+  dict set $memo $name $good
+  return $good
+}
+
+proc strip_group {prefixes lane_names fanout} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set core [$block getCoreArea]
@@ -71,45 +111,22 @@ proc strip_group {prefixes lane_names fanout rounds} {
   set named [dict size $member]
   if {$named < 1000} { error "strip_group: only $named cells under [join $prefixes {, }]" }
 
-  # the logic between them, in rounds
+  # the logic between them: a cell whose inputs come only from group registers, lanes 4 and 5 or other
+  # such logic, and whose outputs reach only the same
+  set ::strip_member $member
+  set ::strip_lane_names $lane_names
+  set ::strip_fanout_limit $fanout
+  set ::strip_in [dict create]
+  set ::strip_out [dict create]
   set joined_total 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set joined {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $member $name]} continue
-      if {[string first . $name] >= 0} continue
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
-      set strip 0
-      set other 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET}} continue
-        set pins [$net getITerms]
-        if {[llength $pins] > $fanout} continue
-        if {[llength [$net getBTerms]] > 0} { incr other }
-        foreach pin $pins {
-          set peer [$pin getInst]
-          if {$peer eq $inst} continue
-          set peer_name [$peer getName]
-          if {[dict exists $member $peer_name]} {
-            incr strip
-          } elseif {[[$peer getMaster] isBlock]} {
-            if {$peer_name in $lane_names} { incr strip } else { incr other }
-          } elseif {[string first . $peer_name] >= 0} {
-            incr other
-          }
-        }
-      }
-      if {$strip > 0 && $other == 0} { lappend joined $name }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $member $name] || [strip_kind $inst] ne "logic"} continue
+    if {[strip_cone $inst in] && [strip_cone $inst out]} {
+      dict set member $name 1
+      incr joined_total
     }
-    foreach name $joined { dict set member $name 1 }
-    puts "strip_group: round $round, [llength $joined] cells of logic joined"
-    incr joined_total [llength $joined]
-    if {![llength $joined]} break
   }
-
   set insts [lmap name [dict keys $member] { $block findInst $name }]
   puts [format "strip_group: %d named cells and %d of their logic kept in the strip (%.1f to %.1f um by %.1f to %.1f um)" \
     $named $joined_total [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns $notch_x] \
