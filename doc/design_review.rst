@@ -209,9 +209,11 @@ shows it closed, or what is still open.
      - high
      - RTL change after freeze: select and valid registers copied by slice,
        a two-entry buffer per pair at the centre so that every ready it
-       returns is a flop, a pair turn chosen a cycle ahead. Placement puts
-       u_load_north, u_pair45 and the rebase of lanes 4 and 5 in the
-       north-west strip.
+       returns is a flop, a pair turn chosen a cycle ahead. The move of
+       u_load_north, u_pair45 and the rebase of lanes 4 and 5 into the
+       north-west strip was taken out again (d69d1b1) before the runs
+       across the lane row existed, and build/bvh_builder left them partly
+       in the spine (C14).
      - bench, coverage and mutants on the new RTL; build/top_v7's tree
        stage and global route (runs/top_clock_plan.rst)
    * - C4
@@ -246,10 +248,13 @@ shows it closed, or what is still open.
        planned tree: -8.7 ps at build/dev_cts2's global route, with hold
        buffers well below the old tree's.
      - runs/top_clock_plan.rst. The routed ECO is a scripted stage (make
-       top-eco) that repairs on the extracted wires and routes the 2,701
-       nets that it touches on build/bvh_builder, after faster flavours and
-       splits for the leaf clock drivers. Its route stopped five times with
-       DRT-1231 at scan pins of flops, and it has not yet ended
+       top-eco) that repairs on the extracted wires after faster flavours
+       and splits for the leaf clock drivers. Its incremental route stopped
+       five times with DRT-1231 at scan pins of flops, so it now routes the
+       whole top again from the guides. On build/bvh_builder it ended with
+       no marker in 101 minutes: setup -104.0 to -7.8 ps at SS, hold -7.5
+       to -32.2 ps at FF on scan paths, slew pins 1,214 to 440
+       (runs/top_routed.rst). Still open: hold and slew need a second round
    * - C7
      - 68 markers of M4.S.2 in the top's DRC.
      - low
@@ -323,3 +328,35 @@ shows it closed, or what is still open.
        (runs/reports/top_cell_breakdown_grt.txt): 14,885 flops, 28,286 logic
        cells, 4,720 hold buffers, 1,999 hold buffers on scan paths, 12,580
        repair buffers, 2,966 run cells
+   * - C13
+     - Each lane's reset register only sampled the main synchronised
+       reset, so at power-up every lane ran for the first clock edge out of
+       reset with arbitrary state. Sign-off's gate-level runs of
+       build/bvh_builder's netlist failed 24 of 24 at the lane's assertion
+       on ``chunks_held``. The first fix (18a620e) cleared the register
+       from the synchronised reset, which never falls when the
+       synchroniser itself powers up at 0: 17 of 30 random power-up seeds
+       still failed.
+     - medium
+     - The register clears from the ``rst_n`` pin and takes the
+       synchronised reset as its data, so the lanes enter reset with the
+       pin and leave it a cycle after the main domain (338b95c). The six
+       registers are off the scan chains.
+     - ``make power-up`` (random, all-zeros and all-ones power-up state,
+       12 of 12) and ``power-up-bad``; sign-off's gate-level runs on
+       build/top_p3's synthesised netlist, 12 of 12
+   * - C14
+     - On build/bvh_builder's routed wires the worst setup paths ran from
+       a register in the north-west strip through logic in the spine and
+       back (-104.0 ps at SS, about 420 ps in two crossings of the lane
+       row), or from u_load_north in the spine to lanes 4 and 5 (-63.0 ps).
+       The placer had left u_load_north wholly in the spine and a fifth of
+       u_pair45 and of the rebase of lanes 4 and 5 there.
+     - high
+     - Placement groups the cells under those instances with the logic
+       whose whole cone ends at them or at lanes 4 and 5, takes out the
+       buffers of timing-driven placement, and moves the group's cells
+       that it left outside the strip into it (flow/top/strip_group.tcl).
+     - runs/top_strip.rst: build/top_p2 at placement, +6.8 ps after repair
+       with 825 nets in runs; build/top_p3 on the current RTL is still to
+       be judged at global route

@@ -104,7 +104,58 @@ with the nets of the named cell and of every cell within 1 um of it routed
 again from the start. The first three pins are kept in
 flow/top/eco_access.txt, so that a rebuild clears them in its first try.
 The fourth and fifth stopped the first and second tries of the second make
-run, whose third try was still routing when this record was written. Each
+run, whose third try was stopped by the end of that working period. Each
 stop costs a whole try, and no cause was found in the router's log (its
 pin-access step reports no failed pin). Every stop so far is at the scan
 enable or scan input of a scan flop (SDFHx1).
+
+Whole route after the repair
+----------------------------
+
+The router raises DRT-1231 when one of its workers takes in a pin through
+a wire that the ECO kept, but finds none of the pin's access points inside
+its own box. The boxes move from pass to pass, so the pin differed from try
+to try, and clearing the named pins' nets did not end the stops. The ECO
+now removes every net's wires once the repair is done and routes the whole
+top again from the global route's guides (``TOP_ECO_ROUTE_ALL = 1``,
+commit ca8eacd), as the top's own detailed route had done without the
+stop. On build/bvh_builder::
+
+   eco: 607 cells more than before, 2701 nets routed again
+   eco: every net routed again, 68362 nets' wires removed
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 31493 violations.
+   ...
+       Completing 100% with 0 violations.
+   6089.57 s elapsed, 24220972 kB peak
+
+The ECO took 101 minutes on 12 threads, 95 of them in a detailed route of six passes,
+with a peak of 24.2 GB, and fill, the final database and the GDS another
+20 minutes. The final stage's own timing on the extracted wires, with the
+routed lane views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO
+     - final (6_final)
+   * - setup WNS / TNS at SS
+     - -104.0 / -2,017.4 ps
+     - -7.8 / -21.3 ps
+   * - hold WNS / TNS at FF
+     - -7.5 / -52.4 ps
+     - -32.2 / -2,380.3 ps
+   * - slew pins over the limit
+     - 1,214
+     - 440
+
+Setup is 96 ps better, since the repair's buffers and resizing now have
+wires routed for them. Hold is 25 ps worse. The repair inserted its hold
+buffers against the wires of the first route, and the second route changed
+the scan paths between the clock regions. The worst misses run from a
+register under the spine's second tap (clock at 451.9 ps at FF) to the scan
+inputs of the centre's pair buffer 1 (-32.2 ps). The worst slew pins are on
+repair wires (place26605/A, 560 ps) and on the enables of the centre's
+pair-buffer clock gates (453 ps). A second ECO round on these extracted
+wires was not run.

@@ -12,7 +12,11 @@
 # The group holds every cell whose name lies under those instances. Synthesis flattens the design, so the
 # logic between their registers has no hierarchical name. A cell of it joins the group when everything it
 # reaches through logic, backwards and forwards, is a group register or lane 4 or 5: no other register,
-# lane, SRAM or port. Nets of more than strip_fanout pins (clock, reset, scan enable) are not followed. A looser rule, a cell joining when its named neighbours were all in the group, took in logic of
+# lane, SRAM or port, and at least one such register or lane on each side. Nets of more than 1,000 pins
+# (clock, reset, scan enable) are not followed, and a net of more than strip_fanout pins keeps a cell out.
+# On build/top_p3, with nets of more than 64 pins left aside, an inverter between two 65-pin nets of the
+# upper builder joined the group and was moved to the strip (-350.7 ps after placement); with them
+# keeping cells out, the record mux of u_pair45's queue stayed in the spine (-279.5 ps). A looser rule, a cell joining when its named neighbours were all in the group, took in logic of
 # the distributor's credit count on build/top_p3 and read -622.4 ps after placement, its paths crossing
 # the lane row four times.
 #
@@ -28,7 +32,8 @@
 
 set strip_prefixes [list {u_load_north.} {u_pair45.} {g_rebase\[4\].} {g_rebase\[5\].}]
 set strip_lanes {u_lane4 u_lane5}
-set strip_fanout 64
+set strip_fanout 128
+set ::strip_global_pins 1000
 
 proc strip_prefixed {name prefixes} {
   foreach prefix $prefixes {
@@ -53,13 +58,16 @@ proc strip_cone {inst side} {
   if {[dict exists [set $memo] $name]} { return [dict get [set $memo] $name] }
   dict set $memo $name 0
   set good 1
+  set followed 0
   foreach iterm [$inst getITerms] {
     if {$side eq "in" && ![$iterm isInputSignal]} continue
     if {$side eq "out" && ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[llength [$net getITerms]] > $::strip_fanout_limit} continue
-    if {[llength [$net getBTerms]] > 0} { set good 0; break }
+    set pins [llength [$net getITerms]]
+    if {$pins > $::strip_global_pins} continue
+    if {$pins > $::strip_fanout_limit || [llength [$net getBTerms]] > 0} { set good 0; break }
+    incr followed
     foreach pin [$net getITerms] {
       if {$pin eq $iterm} continue
       if {$side eq "in" && ![$pin isOutputSignal]} continue
@@ -75,6 +83,7 @@ proc strip_cone {inst side} {
     }
     if {!$good} break
   }
+  if {!$followed} { set good 0 }
   dict set $memo $name $good
   return $good
 }

@@ -1,0 +1,143 @@
+North-west strip group and the lanes' reset at power-up
+=========================================================
+
+Two findings of build/bvh_builder's routed ECO and sign-off led to the
+builds build/top_p2 and build/top_p3: paths that cross the lane row twice,
+and lanes that leave reset at the first clock edge after power-up.
+
+Paths across the lane row and back
+----------------------------------
+
+On build/bvh_builder's extracted wires (scripts of a722a93) the worst setup
+paths at SS start in the north-west strip, pass through logic in the spine
+and end in the strip again::
+
+   Startpoint: u_pair45.turn_b_slice[4]_reg
+   Endpoint: u_pair45.u_queue.spare_select[1]_reg
+     cross_tx_545 ... cross_rx_545     994.1 to 1214.3 ps
+     _62429_ OR3, _62431_ AND3, _62433_ OR2, _63039_ NOR2 in the spine
+     cross_tx_581 ... cross_rx_581    1685.2 to 1960.2 ps
+   -104.0 ps
+
+The load data of lanes 4 and 5 left u_load_north in the spine
+(u_lane5/ld_data[15], -63.0 ps), and 37 endpoints in the upper builder
+missed on the reset's fan-out (-25.2 ps). The plan places u_load_north,
+u_pair45 and the rebase of lanes 4 and 5 in the strip. The placer had
+left all 596 cells of u_load_north in the spine, and 136 of u_pair45's 526
+named cells and about 100 of each rebase's 560:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - spine
+     - strip
+   * - u_load_north
+     - 596
+     - 2
+   * - u_pair45
+     - 136
+     - 390
+   * - g_rebase[4]
+     - 97
+     - 476
+   * - g_rebase[5]
+     - 103
+     - 453
+
+An earlier move of these instances into the strip (78ad57a) was taken out
+in d69d1b1, since without the runs across the lane row 2,457 nets then
+crossed it and global route overflowed. The runs now carry every crossing
+net up the three channels (runs/top_crossing.rst), so the move was tried
+again (flow/top/strip_group.tcl, ``TOP_STRIP_GROUP = 1``).
+
+The group holds the 2,127 cells named under those instances and the logic
+between them. Synthesis flattens the design, so that logic is found by
+connectivity. Each attempt was judged by the setup figure of the repair
+after placement and by the number of nets in runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build, commit
+     - rule
+     - after placement
+   * - build/bvh_builder, 9afa33d
+     - placer region and group
+     - region density -0.01 with the notch's blockage counted; with it
+       lifted, the region diverged, -904 ps, legaliser failed (DPL-0036)
+   * - build/top_p2
+     - moved after placement, group formed after placement
+     - -410.7 ps, 973 nets in runs: the group took in the buffers along
+       nets out of it
+   * - build/top_p2
+     - formed before placement, placement buffers taken out, nets to 24
+       pins followed
+     - -149.6 ps, 829 nets: an inverter of lane 4's rebase between two
+       42-pin nets stayed in the spine
+   * - build/top_p2, e27af18
+     - as above, nets to 64 pins
+     - +6.8 ps, no violating endpoint, 825 nets (755 without the group)
+   * - build/top_p3 (RTL of 338b95c)
+     - the same
+     - -622.4 ps: logic of the distributor's credit count joined
+   * - build/top_p3
+     - whole cone to group registers and lanes 4 and 5, nets over 64 pins
+       left aside
+     - -350.7 ps: an inverter of the upper builder with only 65-pin nets
+       joined
+   * - build/top_p3
+     - the same, nets over 64 pins keep a cell out
+     - -279.5 ps, 915 nets: the record mux of u_pair45's queue stayed in
+       the spine
+   * - build/top_p3
+     - the same, nets to 128 pins
+     - +4.8 ps, no violating endpoint, 839 nets; 7 slew pins left after the
+       placement stage's three slew rounds
+
+The global placer's regions could not serve. It counted the notch's hard
+blockage (114,661 um2) into the strip region's fixed area of 28,606 um2,
+and with the blockage lifted (the notch has no rows) it kept the other
+cells off the region with dummy cells. The group is therefore moved after
+global placement: its cells outside the strip keep their x and take their
+height above the foot of their band from the strip's foot, and the
+legaliser and the repair after the runs take them from there. The stage
+fails if a group cell is outside the strip after detailed placement.
+
+Lanes out of reset at power-up
+------------------------------
+
+Sign-off's gate-level runs of build/bvh_builder's synthesised and final
+netlists failed 24 of 24, each at 1 ns::
+
+   [1000] %Error: bvh_lane.sv:314: Assertion failed in bvh_builder_tb.dut.u_u_lane0: 'assert' failed.
+
+Each lane's reset register sampled the synchronised main reset, so at the
+first clock edge after power-up it still held its power-up value and a lane
+could run one edge out of reset with arbitrary state. The first fix
+(18a620e) cleared the register from the synchronised reset; the review of
+that change (design review, C13) showed that a synchroniser which powers up
+at 0 never gives the clear an edge, and 17 of 30 random power-up seeds
+still failed in Verilator. The register now clears from the ``rst_n`` pin
+and takes the synchronised reset as its data (338b95c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - random seeds 1 to 10
+     - all zeros
+     - all ones
+   * - samples the main reset (a722a93)
+     - 0 of 10
+     - fail
+     - fail
+   * - clears from the pin (338b95c)
+     - 10 of 10
+     - pass
+     - pass
+
+These are ``make power-up`` and ``power-up-bad``, now CI steps. On
+build/top_p3's synthesised netlist, sign-off's gate-level runs pass 12 of
+12 and its bench 16 of 16 (``signoff run --only bench,gatesim``, not a
+sign-off).
