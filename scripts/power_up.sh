@@ -47,7 +47,7 @@ SECONDS=0
 if ! verilator --binary --timing -j 2 --threads 1 --assert --x-initial unique --x-assign unique \
        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module bvh_builder_tb --timescale 1ns/1ps \
        --Mdir "$out/obj" -o bvh_builder_tb \
-       "${design[@]}" tb/models/*.sv tests/models/*.sv tb/bvh_builder_tb.sv > "$out/build.log" 2>&1; then
+       "${design[@]}" tb/models/*.sv tests/models/*.sv tests/power_up/lane_reset_monitor.sv tb/bvh_builder_tb.sv > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   fail "build failed (see $out/build.log)"
 fi

@@ -152,22 +152,6 @@ module bvh_builder_tb;
     return (!ring_rst_n && ring_low_edges >= 1) || (ring_rst_n && ring_since_release >= 1 && ring_since_release <= 2);
   endfunction
 
-  // lane resets at power-up
-  // Every lane's rst_n must be low at each clk edge that finds the pin low, from the first edge on.
-  // The first edge is only seen with random power-up state in the simulator.
-  int lane_reset_misses = 0;
-
-  always @(posedge clk) begin
-    if (test == "power_up" && !rst_n && !test_mode) begin
-      if ({dut.u_lane5.rst_n, dut.u_lane4.rst_n, dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n} != 6'b0) begin
-        lane_reset_misses++;
-        error($sformatf("lane rst_n %b (lane_rst_n %b, rst_main_n %b) at a clk edge with rst_n low",
-                        {dut.u_lane5.rst_n, dut.u_lane4.rst_n, dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n},
-                        dut.lane_rst_n, dut.rst_main_n));
-      end
-    end
-  end
-
   // input side
   logic [519:0] beat_mem [0:MAX_BEATS-1];
   logic [31:0]  input_meta [0:15];
@@ -1083,7 +1067,6 @@ module bvh_builder_tb;
     run_build("ring_64");
     reset_at("ring_64", 200, "alternate", 1);
     reset_at("ring_64", 300, "random", 0);
-    $display("power_up: %0d clk edges with a lane out of reset while rst_n was low", lane_reset_misses);
   endtask
 
   initial begin
