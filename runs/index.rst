@@ -418,3 +418,36 @@ The records beside this table give the cause and fix of each.
      - 68,297
      - 10,839 um²
      - top_routed.rst, reports/top_drt_pass0_markers.txt
+   * - the same top through its ECO with the whole top routed again (``build/bvh_builder``, scripts of ``ca8eacd``), in its full sign-off
+     - ``bvh_builder``
+     - GDS, sign-off
+     - -7.8
+     - -21.3
+     - -32.2
+     - 0
+     - 0 router markers (6 passes); M4.S.2 in the fakeram abstract (``tool:`` row)
+     - 68,904
+     - 10,895 um²
+     - top_routed.rst, reports/top_signoff.txt
+   * - the RTL of ``a722a93`` with the north-west strip group moved in after global placement (``build/top_p2``, scripts of ``e27af18``)
+     - ``bvh_builder``
+     - placement
+     - +6.8
+     - 0
+     - not timed (ideal clock)
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - top_strip.rst
+   * - the RTL of ``338b95c`` with the strip group of ``bb213a0`` (``build/top_p3``)
+     - ``bvh_builder``
+     - tree stage; global route stopped (GRT-0116)
+     - -62.5
+     - -799.8
+     - -1.7
+     - 287 gcells on M2 and M6, one net
+     - not routed
+     - 68,356
+     - not recorded
+     - top_strip.rst

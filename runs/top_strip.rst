@@ -141,3 +141,26 @@ These are ``make power-up`` and ``power-up-bad``, now CI steps. On
 build/top_p3's synthesised netlist, sign-off's gate-level runs pass 12 of
 12 and its bench 16 of 16 (``signoff run --only bench,gatesim``, not a
 sign-off).
+
+build/top_p3 after placement
+----------------------------
+
+build/top_p3 holds both changes (RTL of 338b95c, strip group of bb213a0),
+on the lane views of build/bvh_lane. Its tree stage read -62.5 ps of setup
+at SS and -1.7 ps of hold at FF, against -14.5 ps and +0.8 ps for
+build/bvh_builder, and its global route stopped with congestion::
+
+   M2             4400824        781844           17.77%             1 /  0 / 282
+   M6             3058040        387320           12.67%             1 /  0 /  5
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every one of the 282 M2 gcells belongs to net37477, between two repair
+buffers at x 520.1 and 686.6 um: a cell of the centre (_44111_, on
+u_centre.g_slice[2].root_part[43]) stands in the channel between lanes 2
+and 3, and its repair wire to u_centre.root_box[159]_reg east of the lane
+row runs over lane 3, where M2 has no capacity. A hard blockage on that
+channel, which carries no run, kept logic out of it but failed placement's
+own check (DPL-0033) on the end caps inside it, so it was not kept. The
+next placement needs the channel closed to logic with its end caps and taps
+left out of the blockage, or the cell moved out before repair; global
+route was not judged further.

@@ -19,21 +19,27 @@ notes).
 The lane is signed off. Its rebuild from the committed files
 (build/bvh_lane) gives SIGNOFF PASS bvh_lane with every check passed, DRC and
 LVS included (runs/reports/lane_rebuild_signoff.txt, runs/lane_third_pass.rst).
-The top is not signed off. Its only full sign-off is still that of
-build/top_v3 (old clock tree and RTL), which ended SIGNOFF OPEN with every
-miss on signoff/pending (runs/top_first_signoff.rst). The top of the current
-RTL, planned clock tree and runs across the lane row (build/bvh_builder,
-scripts of commit 24f7978 to global route) is now detailed-routed with no
-router marker, and its routed ECO and sign-off are under way
-(runs/top_routed.rst). Figures in the table name their build and record.
+The top is not signed off. build/bvh_builder (current RTL up to 78ad57a,
+planned clock tree, runs across the lane row; scripts of 24f7978 to global
+route and of ca8eacd for the ECO) is routed, through its ECO, to GDS with no
+router marker, and its full sign-off ends SIGNOFF OPEN: setup -7.8 ps at SS,
+hold -32.2 ps at FF, 413 slew pins at SS, 15 clock pins at 61.0 ps at TT,
+gate-level simulation failing at power-up, and DRC's M4.S.2 `tool:` row
+(runs/top_routed.rst, runs/reports/top_signoff.txt). Crossings, port skew,
+LVS, grid and power pass on it. The gate-level failure is fixed in the RTL
+since (338b95c), and the paths that crossed the lane row twice are moved
+into the north-west strip by placement (runs/top_strip.rst); build/top_p3
+holds both, placed and through the tree stage, and its global route ended
+with 287 gcells of overflow on one net. Figures in the table name their
+build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top +0.2 ps at global route and -104.0 ps on its extracted routed wires before the ECO (build/bvh_builder); top -218.8 ps in its sign-off of build/top_v3 (no ECO, old tree and RTL), flat timing -370.2 ps there | runs/reports/lane_rebuild_signoff.txt, runs/top_crossing.rst, runs/top_routed.rst, runs/top_first_signoff.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -0.7 ps at global route (build/bvh_builder, one endpoint), -7.5 ps routed before the ECO; -55.9 ps in build/top_v3's sign-off | as above |
-| slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 22 pins at global route (build/bvh_builder: 19 lane inputs, worst 57.9 ps at FF), 1,214 routed before the ECO, 1,714 pins in build/top_v3's sign-off | as above |
-| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top flops 776 to 926 ps at SS at global route (build/bvh_builder), 1,627 register clock pins over 60 ps at TT routed before the ECO (worst 82.3 ps, behind 133 leaf drivers); build/top_v3 port skew 111.8 ps, 18 clock pins over 60 ps | as above |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -7.8 ps in its sign-off of build/bvh_builder after the ECO (4 endpoints, u_pair45 through the spine; -104.0 ps on the routed wires before it); build/top_p3 +4.8 ps at placement and -62.5 ps at the tree stage | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/top_routed.rst, runs/top_strip.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -32.2 ps in build/bvh_builder's sign-off (82 endpoints, scan paths between clock regions; -7.5 ps routed before the ECO) | as above |
+| slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 413 pins at SS in build/bvh_builder's sign-off (worst 560 ps on a repair net; 1,214 routed before the ECO) | as above |
+| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top port skew met in build/bvh_builder's sign-off, 15 register clock pins over 60 ps at TT (worst 61.0 ps; 1,627 before the ECO) | as above |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed | lane sign-off, size |
 | top cells | ceiling 30,000, about 15,000 estimated, corrected to about 43,000 after synthesis | 43,354 after synthesis, 68,297 at global route (build/bvh_builder; 14,885 flops, 28,286 logic cells, the rest buffers of repair, hold, scan, clock and the runs) | runs/reports/top_cell_breakdown_grt.txt |
 | lane utilisation | 53% | 53.07% placed, 54.2% routed | `make targets` on build/lane_v2; lane final report |
@@ -70,21 +76,24 @@ Closed:
 
 Open:
 
-- the top's routed ECO, views and sign-off on the current RTL.
-  build/bvh_builder's detailed route ended with no marker after 13 passes
-  in 99 minutes on 12 threads (C8). Its extracted wires gave setup
-  -104.0 ps at SS, hold -7.5 ps at FF, 1,214 slew pins and 1,627 register
-  clock pins over 60 ps at TT, which the routed ECO repairs: faster
-  flavours for the leaf clock drivers, a split of the 20 longest leaf nets,
-  slew, setup and hold repair, and the touched nets routed again. Its
-  detailed route stopped five times with DRT-1231 (a pin without access
-  point, each at a scan flop's scan pin), and the ECO is run again with each such
-  pin's nets cleared from the start (runs/top_routed.rst);
+- the top's sign-off. build/bvh_builder's full sign-off ends SIGNOFF OPEN
+  on setup (-7.8 ps, paths through the spine and back to the strip), hold
+  (-32.2 ps at FF on scan paths) and slew (413 pins), 15 clock pins at up
+  to 61.0 ps, the gate-level runs at power-up, and the M4.S.2 `tool:` row;
+  every miss is on signoff/pending. The ECO now routes the whole top again
+  after its repair, since its incremental route stopped five times with
+  DRT-1231; a second ECO round on the final wires has not run
+  (runs/top_routed.rst);
+- build/top_p3 (RTL of 338b95c, the strip group): placed at +4.8 ps with
+  839 nets in runs, -62.5 ps after the tree stage, and its global route
+  ended with 287 gcells of overflow on M2, all on one repair net from a
+  cell of the centre left in the channel between lanes 2 and 3 over lane 3.
+  A hard blockage on that channel stopped placement's check on the end
+  caps and taps inside it (DPL-0033) and was not kept (runs/top_strip.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
-- the top's crossings and IR drop, judged only on build/top_v3 (which failed
-  on numbered register names and a grid off the bump plan, both fixed since);
+- the top's IR drop (see the table);
 - DRC at the top: 68 markers of M4.S.2 in build/top_v3, all inside the kit's
   fakeram7_256x256 abstract, listed as a `tool:` row on signoff/pending with
   `make macro-spacing` in its place;
@@ -119,6 +128,8 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make TOP_OUT=build/Y TOP_LANE_LEF=build/X/bvh_lane.lef TOP_LANE_LIB_SLOW=build/X/bvh_lane_place_slow.lib TOP_LANE_LIB_FAST=build/X/bvh_lane_place_fast.lib TOP_TREE_LANE_LIB_SLOW=build/X/bvh_lane_slow.lib TOP_TREE_LANE_LIB_FAST=build/X/bvh_lane_fast.lib top-grt` | the top built in a folder of its own on the views of the lane in build/X (build/top_v2 was built so on build/lane_v1) |
 | `make flat-timing`, `make targets`, `make ir-maps` | flat timing across the hierarchy, SLVT share, utilisation and channels, and the IR maps of both levels with the notch probe (the lanes beside the notch against those under full bump cover), on the sign-off runs |
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
+| `make power-up`, `make power-up-bad` | the bench's power-up run with random, all-zeros and all-ones power-up state, checking every lane's reset at each clock edge with `rst_n` low, and the old lane reset register, which it must reject |
+| `make TOP_STRIP_GROUP=0 ... top-place`, `make TOP_ECO_ROUTE_ALL=0 ... top-eco` | placement without the north-west strip group, and the ECO with an incremental route of the touched nets only |
 | `make views-lef`, `make views-lib`, `make views-gds`, `make views-lane-lib` | the builder's and the lane's views read as a user reads them, against the routed builds |
 | `make cell-breakdown`, `make drc-map` | the top's cells by class, and a detailed-route pass's markers by rule and layer over the macros |
 | `make handoff` | the hand-off views of both levels gathered in build/handoff, each checked to be of its kind, with a manifest of sizes, sha256 and commit |
