@@ -104,6 +104,12 @@ $(TOP_OUT)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	  > $(TOP_OUT)/reports/gds_summary.txt
 	@cat $(TOP_OUT)/reports/gds_summary.txt
 
+# picture of the routed top; doc/images/top_routed.png is a copy of build/bvh_builder's
+.PHONY: top-picture
+top-picture: $(TOP_OUT)/reports/6_final.png
+$(TOP_OUT)/reports/6_final.png: $(TOP_OUT)/6_final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $< $@ $(foreach lef,$(top_gds_lefs),--lef $(lef))
+
 # hand-off views, each corner in a session of its own
 $(TOP_STAMPS)/views.sha: $(TOP_OUT)/6_final.odb $(TOP_OUT)/5_3_eco.odb $(TOP_OUT)/6_final.spef $(TOP_SDC) \
     $(TOP_TREE_LANE_LIB_SLOW) $(TOP_TREE_LANE_LIB_FAST) $(TOP_LANE_LIB_TYPICAL) flow/top/views.tcl flow/common/platform.tcl FORCE

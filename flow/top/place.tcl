@@ -22,17 +22,44 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
+set arm_bottom [tcl::mathfunc::max {*}[dict keys $rows]]
+set arm_east [tcl::mathfunc::max {*}[lmap span [dict get $rows $arm_bottom] { lindex $span 1 }]]
 set channels 0
+set closed {}
 dict for {row_bottom spans} $rows {
   set west [[$block getCoreArea] xMin]
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span lane_west lane_east lane_top
     if {$lane_west > $west} {
       [odb::dbBlockage_create $block $west $row_bottom $lane_west $lane_top] setSoft
+      if {$row_bottom != $arm_bottom && $west > $arm_east} { lappend closed [list $west $row_bottom $lane_west $lane_top] }
       incr channels
     }
     set west $lane_east
   }
+}
+
+# The channel between lanes 2 and 3 leads to no strip and carries no run. On build/top_p3 global
+# placement left a cell of the centre in it, whose repair wire then ran over lane 3 (282 gcells of
+# overflow on M2); a hard blockage there fails the placement check on the channel's end caps and taps.
+# Cells that the legaliser leaves in it are moved to the spine's top rows below and legalised again.
+proc clear_closed_channels {closed} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $closed {
+      lassign $channel x0 y0 x1 y1
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+      $inst setLocation [$box xMin] [expr {$y0 - ([$box yMax] - [$box yMin])}]
+      incr moved
+      break
+    }
+  }
+  puts "place: $moved cells moved out of [llength $closed] channel that carries no run"
+  return $moved
 }
 puts "place: $channels channels beside the lanes kept free of logic"
 
@@ -76,6 +103,7 @@ while {[sta::max_slew_violation_count] > 0 && $slew_round < 3} {
   incr slew_round
 }
 puts "slew repair: [sta::max_slew_violation_count] pins over the limit after $slew_round rounds"
+if {[clear_closed_channels $closed]} { detailed_placement }
 
 optimize_mirroring
 check_placement -verbose

@@ -12,7 +12,7 @@ hardened partition with eight 64x256 SRAMs placed six times, and
 described in doc/ (specification, interface, design review, integration
 notes).
 
-![The routed builder build/top_v3: the L-shaped die with lanes 4 and 5 in the north-west arm, lanes 0 to 3 in a row over the spine, the two 256x256 SRAMs at the east end, and the wires of the spine and the channels between the lanes](doc/images/top_routed.png)
+![The routed builder build/bvh_builder (make top-picture): the L-shaped die with lanes 4 and 5 in the north-west arm over the strip, lanes 0 to 3 in a row over the spine, the two 256x256 SRAMs at the east end, and the runs up the channels west of lanes 0, 1 and 2](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -143,11 +143,13 @@ a memory kill, most of it in detailed routing (32 minutes, 20 GB) and two
 ECO rounds (about 35 and 22 minutes), and its sign-off 30 minutes with four
 jobs. The top's placement takes about 3 minutes, its tree stage 6 and its
 global route with repair 31 minutes at six to eight threads. Its detailed
-route took 99 minutes for 13 passes on 12 threads (17.7 GB), and each try
-of its ECO about 45 minutes with 21 GB. build/top_v3's full sign-off took
+route took 99 minutes for 13 passes on 12 threads (17.7 GB), and its ECO,
+which routes the whole top again, 101 minutes with 24.2 GB; fill, the final
+database and the GDS took 20 minutes more, and its full sign-off about two
+hours with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
-`make ci` on a clean clone of commit a722a93 passed all 19 of its steps in
-about 15 minutes with three threads for the flow and three jobs for
-sign-off; the commits after it change README, doc/ and runs/ only.
+`make ci` on a clean clone of commit 1b4b6c8 passed all 21 of its steps in
+about 20 minutes with three threads for the flow and three jobs for
+sign-off.
