@@ -159,3 +159,41 @@ inputs of the centre's pair buffer 1 (-32.2 ps). The worst slew pins are on
 repair wires (place26605/A, 560 ps) and on the enables of the centre's
 pair-buffer clock gates (453 ps). A second ECO round on these extracted
 wires was not run.
+
+Sign-off
+--------
+
+``signoff run signoff/bvh_builder.toml`` on build/bvh_builder after the
+ECO, with eight jobs, ends SIGNOFF OPEN (runs/reports/top_signoff.txt).
+Crossings, port skew, LVS, grid, power and IR drop pass, so their pending
+rows from build/top_v3 are removed. Static IR drop at the workload's 218 mW
+is 1.49% on VDD and 1.55% on VSS with the bumps of the grid plan as
+sources. What fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - setup, func SS
+     - -7.8 ps, 4 endpoints
+     - u_pair45 through logic in the spine and back (runs/top_strip.rst)
+   * - hold, FF / TT / SS
+     - -32.2 / -13.7 / -18.4 ps, 82 / 25 / 5 endpoints
+     - hold buffers sized on the first route's wires
+   * - slew, SS
+     - 413 pins, worst 560 ps
+     - slew repair on the first route's wires
+   * - clock slew, TT
+     - 15 pins, worst 61.0 ps
+     - leaf gates of the centre's queues
+   * - gate-level simulation
+     - 24 of 24 runs
+     - lanes out of reset at the first edge (runs/top_strip.rst)
+   * - DRC M4.S.2
+     - 100 markers
+     - inside the kit's fakeram7_256x256 abstract (``tool:`` row);
+       ``make macro-spacing`` finds 0 on this GDS
+
+The routing check was still running when this record was written.

@@ -26,7 +26,7 @@ router marker, and its full sign-off ends SIGNOFF OPEN: setup -7.8 ps at SS,
 hold -32.2 ps at FF, 413 slew pins at SS, 15 clock pins at 61.0 ps at TT,
 gate-level simulation failing at power-up, and DRC's M4.S.2 `tool:` row
 (runs/top_routed.rst, runs/reports/top_signoff.txt). Crossings, port skew,
-LVS, grid and power pass on it. The gate-level failure is fixed in the RTL
+LVS, grid, power and IR drop pass on it. The gate-level failure is fixed in the RTL
 since (338b95c), and the paths that crossed the lane row twice are moved
 into the north-west strip by placement (runs/top_strip.rst); build/top_p3
 holds both, placed and through the tree stage, and its global route ended
@@ -45,7 +45,7 @@ build and record.
 | lane utilisation | 53% | 53.07% placed, 54.2% routed | `make targets` on build/lane_v2; lane final report |
 | channels between lanes | at most 12 um | 10.368 um | `make targets` on build/top_v3 at global route |
 | SLVT share | at most 32% of cells on each level | lane 1.7% routed, top 2.7% at global route (build/top_v3) | `make targets` |
-| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top not measured on a routed build, 2.18% VDD and 1.88% VSS at placement with estimated power (build/bvh_builder) | runs/reports/lane_rebuild_signoff.txt, make top-place summary |
+| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top VDD 1.49%, VSS 1.55% in build/bvh_builder's sign-off (218 mW, the bumps of the grid plan as sources), so 1.86% and 1.94% at 1.25 times, and both levels together 2.29% and 2.39% at 1.25 times (scaled from the workload by own arithmetic, not a run) | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt |
 | RTL line and branch coverage | 90% | lane 99.5% and 99.3%, top 99.4% and 99.1% | sign-off and CI, coverage |
 | mutants caught | 85% of all, 70% of control | lane 30 of 30 and 19 of 20 | lane sign-off, mutants |
 
@@ -93,7 +93,6 @@ Open:
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
-- the top's IR drop (see the table);
 - DRC at the top: 68 markers of M4.S.2 in build/top_v3, all inside the kit's
   fakeram7_256x256 abstract, listed as a `tool:` row on signoff/pending with
   `make macro-spacing` in its place;
