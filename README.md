@@ -43,8 +43,8 @@ build and record.
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed | lane sign-off, size |
 | top cells | ceiling 30,000, about 15,000 estimated, corrected to about 43,000 after synthesis | 43,354 after synthesis, 68,297 at global route (build/bvh_builder; 14,885 flops, 28,286 logic cells, the rest buffers of repair, hold, scan, clock and the runs) | runs/reports/top_cell_breakdown_grt.txt |
 | lane utilisation | 53% | 53.07% placed, 54.2% routed | `make targets` on build/lane_v2; lane final report |
-| channels between lanes | at most 12 um | 10.368 um | `make targets` on build/top_v3 at global route |
-| SLVT share | at most 32% of cells on each level | lane 1.7% routed, top 2.7% at global route (build/top_v3) | `make targets` |
+| channels between lanes | at most 12 um | 10.368 um | `make targets` on build/bvh_builder, routed |
+| SLVT share | at most 32% of cells on each level | lane 1.7% routed, top 1.3% routed (build/bvh_builder after its ECO) | `make targets`, runs/reports/top_targets.txt |
 | static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top VDD 1.49%, VSS 1.55% in build/bvh_builder's sign-off (218 mW, the bumps of the grid plan as sources), so 1.86% and 1.94% at 1.25 times, and both levels together 1.825% and 1.912% at peak, 2.281% and 2.390% at 1.25 times (make ir-maps, with the notch probe) | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/reports/ir_maps.txt, runs/reports/ir/ |
 | RTL line and branch coverage | 90% | lane 99.5% and 99.3%, top 99.4% and 99.1% | sign-off and CI, coverage |
 | mutants caught | 85% of all, 70% of control | lane 30 of 30 and 19 of 20 | lane sign-off, mutants |
