@@ -196,4 +196,10 @@ sources. What fails:
      - inside the kit's fakeram7_256x256 abstract (``tool:`` row);
        ``make macro-spacing`` finds 0 on this GDS
 
-The routing check was still running when this record was written.
+Routing passes. Two more checks fail on what lies outside the build: the
+lane's sign-off report (build/signoff/bvh_lane) predates the change to
+rtl/bvh_builder.sv, through whose bench the lane is tested, so levels asks
+for the lane's sign-off again; and record finds this build's figures off
+those of runs/signoff.csv, which still holds build/top_v3's. The run took
+2 hours 36 minutes with eight jobs beside other runs, 2 hours 9 minutes of it
+to the end of IR drop and 27 minutes more in the routing check.

@@ -19,6 +19,9 @@ notes).
 The lane is signed off. Its rebuild from the committed files
 (build/bvh_lane) gives SIGNOFF PASS bvh_lane with every check passed, DRC and
 LVS included (runs/reports/lane_rebuild_signoff.txt, runs/lane_third_pass.rst).
+That run predates the change of the lanes' reset in the top's RTL (338b95c),
+through whose bench the lane is tested, so the top's sign-off finds it
+stale (levels) and the lane's sign-off is run again (LANE_RERUN).
 The top is not signed off. build/bvh_builder (current RTL up to 78ad57a,
 planned clock tree, runs across the lane row; scripts of 24f7978 to global
 route and of ca8eacd for the ECO) is routed, through its ECO, to GDS with no
@@ -144,8 +147,8 @@ jobs. The top's placement takes about 3 minutes, its tree stage 6 and its
 global route with repair 31 minutes at six to eight threads. Its detailed
 route took 99 minutes for 13 passes on 12 threads (17.7 GB), and its ECO,
 which routes the whole top again, 101 minutes with 24.2 GB; fill, the final
-database and the GDS took 20 minutes more, and its full sign-off about two
-hours with eight jobs beside other runs. build/top_v3's full sign-off took
+database and the GDS took 20 minutes more, and its full sign-off 2 hours 36
+minutes with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
