@@ -358,5 +358,5 @@ shows it closed, or what is still open.
        buffers of timing-driven placement, and moves the group's cells
        that it left outside the strip into it (flow/top/strip_group.tcl).
      - runs/top_strip.rst: build/top_p2 at placement, +6.8 ps after repair
-       with 825 nets in runs; build/top_p3 on the current RTL is still to
-       be judged at global route
+       with 825 nets in runs; build/top_p3 on the current RTL at global
+       route, +0.6 ps at SS, -7.7 ps at FF, no overflow; not yet routed

@@ -451,3 +451,14 @@ The records beside this table give the cause and fix of each.
      - 68,356
      - not recorded
      - top_strip.rst
+   * - the same with the channel between lanes 2 and 3 cleared (``build/top_p3``, scripts of ``3be7bd0``)
+     - ``bvh_builder``
+     - global route
+     - +0.6
+     - 0
+     - -7.7
+     - 0
+     - not routed
+     - 70,773
+     - not recorded
+     - top_strip.rst

@@ -161,6 +161,35 @@ and 3, and its repair wire to u_centre.root_box[159]_reg east of the lane
 row runs over lane 3, where M2 has no capacity. A hard blockage on that
 channel, which carries no run, kept logic out of it but failed placement's
 own check (DPL-0033) on the end caps inside it, so it was not kept. The
-next placement needs the channel closed to logic with its end caps and taps
-left out of the blockage, or the cell moved out before repair; global
-route was not judged further.
+placement now moves the cells that the legaliser leaves in that channel to
+the spine's top rows and legalises again (3be7bd0, 12 cells on
+build/top_p3). The second global route of build/top_p3 then ended with no
+overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build/bvh_builder (a722a93)
+     - build/top_p3 (3be7bd0)
+   * - setup WNS at SS
+     - +0.2 ps
+     - +0.6 ps
+   * - hold WNS at FF
+     - -0.7 ps
+     - -7.7 ps (TNS -14.2 ps)
+   * - slew pins
+     - 22
+     - 73
+   * - overflow
+     - 0
+     - 0
+   * - cells
+     - 68,297
+     - 70,773
+   * - clk flops at SS
+     - 776 to 926 ps
+     - 757.3 to 940.1 ps
+
+Its detailed route (make TOP_OUT=build/top_p3 THREADS=12 top-route) was
+started at the end of this period and is not recorded here.

@@ -21,7 +21,8 @@ The lane is signed off. Its rebuild from the committed files
 LVS included (runs/reports/lane_rebuild_signoff.txt, runs/lane_third_pass.rst).
 That run predates the change of the lanes' reset in the top's RTL (338b95c),
 through whose bench the lane is tested, so the top's sign-off finds it
-stale (levels) and the lane's sign-off is run again (LANE_RERUN).
+stale (levels), and the lane's sign-off was run again at the end of this
+period.
 The top is not signed off. build/bvh_builder (current RTL up to 78ad57a,
 planned clock tree, runs across the lane row; scripts of 24f7978 to global
 route and of ca8eacd for the ECO) is routed, through its ECO, to GDS with no
@@ -32,15 +33,15 @@ gate-level simulation failing at power-up, and DRC's M4.S.2 `tool:` row
 LVS, grid, power and IR drop pass on it. The gate-level failure is fixed in the RTL
 since (338b95c), and the paths that crossed the lane row twice are moved
 into the north-west strip by placement (runs/top_strip.rst); build/top_p3
-holds both, placed and through the tree stage, and its global route ended
-with 287 gcells of overflow on one net. Figures in the table name their
-build and record.
+holds both and reached global route with no overflow, setup +0.6 ps at SS
+and hold -7.7 ps at FF, and its detailed route was started at the end of
+this period. Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -7.8 ps in its sign-off of build/bvh_builder after the ECO (4 endpoints, u_pair45 through the spine; -104.0 ps on the routed wires before it); build/top_p3 +4.8 ps at placement and -62.5 ps at the tree stage | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/top_routed.rst, runs/top_strip.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -32.2 ps in build/bvh_builder's sign-off (82 endpoints, scan paths between clock regions; -7.5 ps routed before the ECO) | as above |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -7.8 ps in its sign-off of build/bvh_builder after the ECO (4 endpoints, u_pair45 through the spine; -104.0 ps on the routed wires before it); build/top_p3 +4.8 ps at placement, -62.5 ps at the tree stage and +0.6 ps at global route | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/top_routed.rst, runs/top_strip.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -32.2 ps in build/bvh_builder's sign-off (82 endpoints, scan paths between clock regions; -7.5 ps routed before the ECO); build/top_p3 -7.7 ps at global route | as above |
 | slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 413 pins at SS in build/bvh_builder's sign-off (worst 560 ps on a repair net; 1,214 routed before the ECO) | as above |
 | clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top port skew met in build/bvh_builder's sign-off, 15 register clock pins over 60 ps at TT (worst 61.0 ps; 1,627 before the ECO) | as above |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed | lane sign-off, size |
@@ -87,12 +88,10 @@ Open:
   after its repair, since its incremental route stopped five times with
   DRT-1231; a second ECO round on the final wires has not run
   (runs/top_routed.rst);
-- build/top_p3 (RTL of 338b95c, the strip group): placed at +4.8 ps with
-  839 nets in runs, -62.5 ps after the tree stage, and its global route
-  ended with 287 gcells of overflow on M2, all on one repair net from a
-  cell of the centre left in the channel between lanes 2 and 3 over lane 3.
-  A hard blockage on that channel stopped placement's check on the end
-  caps and taps inside it (DPL-0033) and was not kept (runs/top_strip.rst);
+- build/top_p3 (RTL of 338b95c, the strip group, scripts of 3be7bd0):
+  global route with no overflow, setup +0.6 ps at SS, hold -7.7 ps at FF,
+  73 slew pins, 70,773 cells; its detailed route, ECO, GDS and sign-off are
+  to come (runs/top_strip.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
