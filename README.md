@@ -21,8 +21,8 @@ The lane is signed off. Its rebuild from the committed files
 LVS included (runs/reports/lane_rebuild_signoff.txt, runs/lane_third_pass.rst).
 That run predates the change of the lanes' reset in the top's RTL (338b95c),
 through whose bench the lane is tested, so the top's sign-off finds it
-stale (levels), and the lane's sign-off was run again at the end of this
-period.
+stale (levels). The lane's sign-off run again on the current RTL gives
+SIGNOFF PASS bvh_lane, 29 checks passed (runs/reports/lane_signoff_338b95c.txt).
 The top is not signed off. build/bvh_builder (current RTL up to 78ad57a,
 planned clock tree, runs across the lane row; scripts of 24f7978 to global
 route and of ca8eacd for the ECO) is routed, through its ECO, to GDS with no
