@@ -10,7 +10,8 @@ TOP_ECO ?= 1
 TOP_ECO_ACCESS ?= flow/top/eco_access.txt
 # TOP_ECO_ROUTE_ALL = 1 routes the whole top again after the repair, from the guides (flow/top/eco.tcl says why)
 TOP_ECO_ROUTE_ALL ?= 1
-top_eco_settings = ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL)
+top_eco_settings = ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_MAX_TRANSITION=290 \
+  ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO)
 top_final_settings = TOP_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 # the routed top is timed with the lane views that its tree was balanced on
@@ -36,35 +37,56 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/drt.sha
 	@printf '%-32s %s\n' "runtime" "$$(tail -1 $(TOP_OUT)/logs/5_2_drt.time)" >> $(TOP_OUT)/reports/drt_summary.txt
 	@cat $(TOP_OUT)/reports/drt_summary.txt
 
-# ECO on the routed top: repair on extracted parasitics, and the touched nets routed again
-$(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(TOP_TREE_LANE_LIB_SLOW) $(TOP_TREE_LANE_LIB_FAST) $(TOP_SDC) \
-    $(TOP_ECO_ACCESS) flow/top/eco.tcl flow/top/eco_clocks.tcl flow/common/eco.tcl flow/common/eco_access.tcl flow/common/extract.tcl flow/common/platform.tcl FORCE
-	$(call content_stamp,$(top_eco_settings))
+# ECO on the routed top, in two rounds. Each repairs on extracted parasitics after faster flavours and
+# splits for the clock tree's leaf drivers. The first (5_3_eco_1) routes the whole top again after its
+# repair (TOP_ECO_ROUTE_ALL); the second (5_3_eco) repairs on the first one's routed wires what that route
+# moved, and routes again only the nets that it touches.
+top_eco_rounds = 5_3_eco_1 5_3_eco
+top_eco_1_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_CLOCK_SPLIT=1 ECO_SPLIT_SUFFIX=_split
+top_eco_2_settings = $(top_eco_settings) ECO_ROUTE_ALL=0 ECO_CLOCK_SPLIT=0 ECO_SPLIT_SUFFIX=_split2
 
-$(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
+# one round: $(1) input database, $(2) output, $(3) settings, $(4) pins without access point to start from.
+# Run again, up to three times, while the router stops with DRT-1231 at pins that the session then lists
+define top_eco_round
+	$(TOP_FINAL_OPENROAD) EXTRACT_DB=$(TOP_OUT)/$(1).odb EXTRACT_SPEF=$(TOP_OUT)/$(1).spef \
+	  openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl > $(TOP_OUT)/logs/$(2)_extract.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/$(2)_extract.log; exit 1; }
+	$(TOP_FINAL_OPENROAD) $(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(TIMED) $(TOP_OUT)/logs/$(2)_clocks.time \
+	  openroad -no_init -threads $(THREADS) -exit flow/top/eco_clocks.tcl > $(TOP_OUT)/logs/$(2)_clocks.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/$(2)_clocks.log; exit 1; }
+	@grep '^eco_clocks:' $(TOP_OUT)/logs/$(2)_clocks.log
+	@{ grep -v "^#" $(4) || [ $$? -eq 1 ]; } > $(TOP_OUT)/reports/$(2)_access.txt
+	@for try in 1 2 3; do \
+	  $(TOP_FINAL_ENV) $(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_LOG=$(TOP_OUT)/logs/$(2).log \
+	    ECO_ACCESS=$(TOP_OUT)/reports/$(2)_access.txt $(TIMED) $(TOP_OUT)/logs/$(2).time \
+	    openroad -no_init -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_OUT)/logs/$(2).log 2>&1 && break; \
+	  if [ $$try -eq 3 ] || ! grep -q DRT-1231 $(TOP_OUT)/logs/$(2).log; then tail -20 $(TOP_OUT)/logs/$(2).log; exit 1; fi; \
+	  cp $(TOP_OUT)/logs/$(2).log $(TOP_OUT)/logs/$(2)_try$$try.log; \
+	done
+	@cat $(TOP_OUT)/reports/$(2)_summary_before.txt
+	@grep '^eco:' $(TOP_OUT)/logs/$(2).log
+endef
+
+top_eco_inputs = $(TOP_TREE_LANE_LIB_SLOW) $(TOP_TREE_LANE_LIB_FAST) $(TOP_LANE_LIB_TYPICAL) $(TOP_SDC) flow/top/eco.tcl \
+  flow/top/eco_clocks.tcl flow/common/eco.tcl flow/common/eco_access.tcl flow/common/extract.tcl flow/common/platform.tcl
+$(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(TOP_ECO_ACCESS) $(top_eco_inputs) FORCE
+	$(call content_stamp,$(top_eco_1_settings))
+
+$(TOP_STAMPS)/eco2.sha: $(TOP_OUT)/5_3_eco_1.odb $(top_eco_inputs) FORCE
+	$(call content_stamp,$(top_eco_2_settings))
+
 ifeq ($(TOP_ECO),0)
+$(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_OUT)/reports
 	cp $(TOP_OUT)/5_route.odb $@
-	@echo "eco: none, the routed database taken through (TOP_ECO=0)" | tee $(TOP_OUT)/reports/eco_summary_before.txt
+	@echo "eco: none, the routed database taken through (TOP_ECO=0)" | tee $(TOP_OUT)/reports/5_3_eco_summary_before.txt
 else
-	$(TOP_FINAL_OPENROAD) EXTRACT_DB=$(TOP_OUT)/5_route.odb EXTRACT_SPEF=$(TOP_OUT)/5_route.spef \
-	  openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl > $(TOP_OUT)/logs/5_3_extract.log 2>&1 \
-	  || { tail -20 $(TOP_OUT)/logs/5_3_extract.log; exit 1; }
-	$(TOP_FINAL_OPENROAD) $(top_eco_settings) $(TIMED) $(TOP_OUT)/logs/5_3_eco_clocks.time \
-	  openroad -no_init -threads $(THREADS) -exit flow/top/eco_clocks.tcl > $(TOP_OUT)/logs/5_3_eco_clocks.log 2>&1 \
-	  || { tail -20 $(TOP_OUT)/logs/5_3_eco_clocks.log; exit 1; }
-	@grep '^eco_clocks:' $(TOP_OUT)/logs/5_3_eco_clocks.log
-	@grep -v '^#' $(TOP_ECO_ACCESS) > $(TOP_OUT)/reports/5_3_eco_access.txt
-	@# run again, up to three times, while the router stops with DRT-1231 at pins that the session then lists
-	@for try in 1 2 3; do \
-	  $(TOP_FINAL_ENV) $(top_eco_settings) ECO_LOG=$(TOP_OUT)/logs/5_3_eco.log ECO_ACCESS=$(TOP_OUT)/reports/5_3_eco_access.txt \
-	    $(TIMED) $(TOP_OUT)/logs/5_3_eco.time \
-	    openroad -no_init -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_OUT)/logs/5_3_eco.log 2>&1 && break; \
-	  if [ $$try -eq 3 ] || ! grep -q DRT-1231 $(TOP_OUT)/logs/5_3_eco.log; then tail -20 $(TOP_OUT)/logs/5_3_eco.log; exit 1; fi; \
-	  cp $(TOP_OUT)/logs/5_3_eco.log $(TOP_OUT)/logs/5_3_eco_try$$try.log; \
-	done
-	@cat $(TOP_OUT)/reports/eco_summary_before.txt
-	@grep '^eco:' $(TOP_OUT)/logs/5_3_eco.log
+# the first round starts from the pins of TOP_ECO_ACCESS only where it keeps wires
+$(TOP_OUT)/5_3_eco_1.odb: $(TOP_STAMPS)/eco.sha
+	$(call top_eco_round,5_route,5_3_eco_1,$(top_eco_1_settings),$(if $(filter 1,$(TOP_ECO_ROUTE_ALL)),/dev/null,$(TOP_ECO_ACCESS)))
+
+$(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco2.sha
+	$(call top_eco_round,5_3_eco_1,5_3_eco,$(top_eco_2_settings),/dev/null)
 endif
 
 # fill, supplies, final database, DEF, netlist, SDC and parasitics

@@ -203,3 +203,53 @@ for the lane's sign-off again; and record finds this build's figures off
 those of runs/signoff.csv, which still holds build/top_v3's. The run took
 2 hours 36 minutes with eight jobs beside other runs, 2 hours 9 minutes of it
 to the end of IR drop and 27 minutes more in the routing check.
+
+Cause of the hold misses after the ECO
+--------------------------------------
+
+The worst hold path of the sign-off at FF was timed again in OpenSTA with
+the fast corner alone, once on the routed database before the ECO
+(5_route.odb with its extracted 5_route.spef) and once on the final one
+(6_final.odb with 6_final.spef), both of build/bvh_builder and with the
+flow's SDC. The launch side is the same in both (the base register of lane
+2's rebase, clocked at 414.5 ps before and 451.9 ps after, behind the same
+leaf buffer of the spine's second tap). The capture side is not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture clock of u_centre.g_pair_buffer[1].u_buffer.main_data[200]_reg at FF
+     - routed, before the ECO
+     - final
+   * - leaf buffer clkbuf_leaf_10_clk_tap_spine2_net: loads, cap, arrival
+     - 16, 53.3 fF, 494.6 ps
+     - 22, 91.1 fF, 507.0 ps
+   * - clock gate u_main_gate.u_icg_copy4: cell, registers, arrival of GCLK
+     - ICGx4 RVT, 30, 546.0 ps
+     - ICGx4 SLVT, 15 (split), 598.0 ps
+   * - register clock pin
+     - 555.2 ps
+     - 600.2 ps
+   * - hold slack of its scan input
+     - -2.1 ps
+     - -32.2 ps
+
+The ECO's split of the over-limit gate moved the gate and its copy to the
+centres of their register halves, which lengthened the leaf net ahead of
+them (91.1 fF against 53.3 fF). The repair timed that changed net on
+estimated wires, and once routed the gate's registers were clocked 45 ps
+later. The scan and data inputs of those registers are where the worst hold
+misses are. The ECO is therefore two rounds since commit of this record's
+change: the first as before (faster flavours, splits, repair, whole route
+again), and a second that repairs on the first one's routed and extracted
+wires, swaps flavours but splits nothing, and routes only the nets that it
+touches. Both rounds load the typical corner beside slow and fast, since
+sign-off judges hold at all three, and repair slew to 290 ps, inside the
+limit of 320 ps, since the buffers that the repair adds are sized on
+estimated wires.
+
+A smoke test of the first round on build/bvh_builder's routed database,
+with the router replaced by a message, ran the clock session (57 s) and the
+repair with three corners (495 s, 6.9 GB peak on three threads): 20 splits,
+751 slew buffers for 1,140 nets over 290 ps, 128 cells resized for setup,
+165 hold buffers, 936 cells more and 3,756 nets routed again.

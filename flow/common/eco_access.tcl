@@ -15,6 +15,7 @@ proc eco_access_clear {} {
   set pins [split [string trim [read $handle]] \n]
   close $handle
   foreach pin $pins {
+    if {$pin eq ""} continue
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
       error "eco: $::env(ECO_ACCESS) names pin $pin, which the database does not have"

@@ -3,29 +3,44 @@ set_thread_count $::env(THREADS)
 set out $::env(TOP_OUT)
 set reports $out/reports
 
-read_db $out/5_route.odb
-read_timing {fakeram7_256x256}
+read_db $out/$::env(ECO_INPUT).odb
+# Typical is loaded beside slow and fast, since sign-off judges hold at all three: on build/bvh_builder,
+# repaired at slow and fast alone, sign-off found hold 13.7 ps short at typical (25 endpoints; worst from
+# u_pair23's queue into the centre) and 18.4 ps at slow
+read_timing {fakeram7_256x256} {slow fast typical}
 read_liberty -corner slow $::env(TOP_LANE_LIB_SLOW)
 read_liberty -corner fast $::env(TOP_LANE_LIB_FAST)
+read_liberty -corner typical $::env(TOP_LANE_LIB_TYPICAL)
 set_platform_rc
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
+# Slew is repaired to ECO_MAX_TRANSITION, inside the Liberty limit of 320 ps, since the repair sizes its
+# buffers on estimated wires for the nets that it adds: build/bvh_builder's ECO, repaired to the limit
+# itself, ended with 440 pins over it on the routed wires
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # parasitics of the routed wires, extracted in a session before this one
-foreach corner {slow fast} { read_spef -corner $corner $out/5_route.spef }
+foreach corner {slow fast typical} { read_spef -corner $corner $out/$::env(ECO_INPUT).spef }
 
 # leaf drivers of the clock tree that gave more than ECO_CLOCK_SLEW at typical (eco_clocks.tcl) take the
 # faster flavour of their cell before the snapshot, so that their routed nets are kept
+# A split moves the driver and its copy to the centres of their halves, which lengthens the leaf net
+# ahead of them, and the repair times that net on estimated wires. On build/bvh_builder the split gates of
+# u_centre's pair buffer 1 then clocked their registers 45 ps later at FF once routed (an RVT ICGx4 at
+# 555.2 ps before, the SLVT halves at 600.2 ps after), and those registers' scan and data inputs missed
+# hold by up to 32.2 ps. So only the first round splits (ECO_CLOCK_SPLIT = 1); the second round times the
+# split gates on their routed wires, and drivers still over the limit there are listed, not split.
 set swapped 0
+set unsplit 0
 set ::clock_splits {}
-set handle [open $reports/eco_clock_drivers.txt]
+set handle [open $reports/$::env(ECO_OUTPUT)_clock_drivers.txt]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set fields [regexp -all -inline {\S+} $line]
   if {[lindex $fields 0] eq "split"} {
-    lappend ::clock_splits [lindex $fields 1]
+    if {$::env(ECO_CLOCK_SPLIT)} { lappend ::clock_splits [lindex $fields 1] } else { incr unsplit }
     continue
   }
   lassign $fields name master faster
@@ -40,6 +55,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "eco: $swapped clock-tree drivers swapped to a faster flavour"
+puts "eco: [llength $::clock_splits] clock-tree drivers to split, $unsplit over the limit as SLVT left as they are"
 
 # Drivers still over the limit as SLVT drive long leaf nets. Once the incremental route has started,
 # each one's registers are cut in two halves along the longer side of their spread; the driver moves to
@@ -72,12 +88,12 @@ proc split_clock_drivers {} {
     set half [expr {[llength $sinks] / 2}]
     set first [lrange $sinks 0 [expr {$half - 1}]]
     set second [lrange $sinks $half end]
-    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-    if {$copy eq "NULL"} { error "eco: cannot create ${name}_split" }
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}$::env(ECO_SPLIT_SUFFIX)]
+    if {$copy eq "NULL"} { error "eco: cannot create ${name}$::env(ECO_SPLIT_SUFFIX)" }
     foreach iterm $inputs {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
-    set copy_net [odb::dbNet_create $block ${name}_split_net]
+    set copy_net [odb::dbNet_create $block ${name}$::env(ECO_SPLIT_SUFFIX)_net]
     $copy_net setSigType CLOCK
     [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
     foreach sink $second {
@@ -113,6 +129,9 @@ if {[string first $start $text] < 0 || [string first $start $text] != [string la
 # With ECO_ROUTE_ALL = 1 every net loses its wires after the repair and the router takes the whole design
 # from the global route's guides, as the top's own detailed route did without that stop (99 minutes on
 # 12 threads on build/bvh_builder); the timing that the repair used comes from the same guides.
+# That moved hold by up to 25 ps on build/bvh_builder, so a second round (ECO_ROUTE_ALL = 0, on the
+# first round's routed and extracted wires) repairs what the whole route moved and routes only the nets
+# that it touches.
 proc route_all_again {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -129,13 +148,19 @@ if {[string first $end $text] < 0 || [string first $end $text] != [string last $
   error "eco: flow/common/eco.tcl does not end the incremental route exactly once"
 }
 set round [string map [list $start "${start}split_clock_drivers\n"] $text]
+# each round writes its own database and reports, named after its output
+foreach {from to} [list {write_db $out/5_3_eco.odb} {write_db $out/$::env(ECO_OUTPUT).odb} \
+    {$reports/eco_} {$reports/$::env(ECO_OUTPUT)_}] {
+  if {[string first $from $round] < 0} { error "eco: flow/common/eco.tcl has no '$from'" }
+  set round [string map [list $from $to] $round]
+}
 if {$::env(ECO_ROUTE_ALL)} {
   set round [string map [list $end "${end}route_all_again\n"] $round]
 }
-set handle [open $out/eco_round.tcl w]
+set handle [open $out/$::env(ECO_OUTPUT)_round.tcl w]
 puts -nonewline $handle $round
 close $handle
 
 source flow/common/eco_access.tcl
 eco_access_clear
-eco_access_run $out/eco_round.tcl
+eco_access_run $out/$::env(ECO_OUTPUT)_round.tcl

@@ -11,13 +11,13 @@ set reports $out/reports
 # On build/bvh_builder's detailed route, 133 of the 634 copies of the RVT clock gate (ICGx4, up to 32
 # registers each) and two LVT leaf buffers gave over 55 ps at typical, worst 82.3 ps, 1,627 pins over
 # 60 ps; after two rounds of swaps 20 drivers were still over 55 ps, worst 76.6 ps (125 pins over 60).
-read_db $out/5_route.odb
+read_db $out/$::env(ECO_INPUT).odb
 read_timing {fakeram7_256x256} {typical}
 read_liberty -corner typical $::env(TOP_LANE_LIB_TYPICAL)
 set_platform_rc
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-read_spef $out/5_route.spef
+read_spef $out/$::env(ECO_INPUT).spef
 
 set limit [sta::time_ui_sta $::env(ECO_CLOCK_SLEW)]
 set block [ord::get_db_block]
@@ -79,7 +79,7 @@ for {set round 1} {1} {incr round} {
   if {!$swaps} break
 }
 
-set handle [open $reports/eco_clock_drivers.txt w]
+set handle [open $reports/$::env(ECO_OUTPUT)_clock_drivers.txt w]
 lassign $first pins over drivers
 puts $handle [format "# %d of %d register clock pins over %.1f ps at typical on the routed wires, %d drivers swapped in %d rounds" \
   $over $pins $::env(ECO_CLOCK_SLEW) [dict size $original] [expr {$round - 1}]]
