@@ -239,9 +239,9 @@ centres of their register halves, which lengthened the leaf net ahead of
 them (91.1 fF against 53.3 fF). The repair timed that changed net on
 estimated wires, and once routed the gate's registers were clocked 45 ps
 later. The scan and data inputs of those registers are where the worst hold
-misses are. The ECO is therefore two rounds since commit of this record's
-change: the first as before (faster flavours, splits, repair, whole route
-again), and a second that repairs on the first one's routed and extracted
+misses are. The ECO is therefore two rounds since commit 754ba82: the
+first as before (faster flavours, splits, repair, whole route again),
+and a second that repairs on the first one's routed and extracted
 wires, swaps flavours but splits nothing, and routes only the nets that it
 touches. Both rounds load the typical corner beside slow and fast, since
 sign-off judges hold at all three, and repair slew to 290 ps, inside the
