@@ -51,6 +51,57 @@ signed off. The README states the sign-off status and lists every open item
 with its figure, and until it reports a pass at both levels the views are
 for floorplanning and early timing only.
 
+Lane views
+~~~~~~~~~~
+
+The lane is placed six times inside the builder and is not seen by the
+chip; its views are handed back so that the builder can be rebuilt and
+checked on them. They come from build/bvh_lane, the lane rebuilt by make
+from the committed files with the scripts of commit 293ab2d, and signed off
+(SIGNOFF PASS bvh_lane) on the RTL of commit 338b95c, through whose bench the
+lane is tested (README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner and mode
+   * - ``bvh_lane.lef``
+     - block of 160.704 × 207.36 µm, written from the floorplan, where pins
+       and grid are fixed: 797 signal pins on the bottom edge on M5, VDD and
+       VSS on M6
+     - none
+   * - ``bvh_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - setup and hold at every data input, two clock-to-output arcs at every
+       output (latest, and earliest labelled ``sdf_cond : "early"``), clock
+       insertion delay of ``clk``; checks carry the lane's derates, arcs none
+     - SS, TT and FF, each written in a session of its own; ``func`` and
+       ``shift`` merged, since ``scan_en`` is left free
+   * - ``6_final.v``, ``6_final.spef``, ``6_final.sdc``
+     - netlist with the eight SRAMs as instances, one extraction read at
+       every corner, the flow's constraints
+     - all
+   * - ``constraints/bvh_lane.func.sdc``, ``bvh_lane.shift.sdc``
+     - the sign-off constraints of each mode
+     - ``func``, ``shift``
+   * - ``6_final.gds``
+     - layout; the SRAMs are drawn as their LEF pins
+     - none
+
+The lane has one clock, ``clk``, at 1.176 ns in ``func`` and 10 ns in
+``shift``. Its port budgets are half the period on each side of the
+boundary, counted from the mean clock arrival at the lane's registers:
+588 ps for every input and output in ``func`` and 3.0 ns in ``shift``, with
+0 ps of hold. The builder's tree is balanced to the lane's insertion delay
+in these views. The lane's ``rst_n`` comes from a register beside it in the
+builder, which is cleared by the builder's ``rst_n`` pin and releases the
+lane one cycle after the builder's synchronised reset; the builder holds
+``cfg_enable`` high while it is low, so that the lane's synchronous reset is
+clocked. The lane's four scan chains (``scan_in[3:0]`` to ``scan_out[3:0]``,
+shifted by ``scan_en``) are threaded into the builder's chains on ``clk``,
+three lane chains to a builder chain (Scan).
+
 Builder views
 ~~~~~~~~~~~~~
 
