@@ -43,9 +43,13 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/drt.sha
 # moved, and routes again only the nets that it touches.
 top_eco_rounds = 5_3_eco_1 5_3_eco
 top_eco_1_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_CLOCK_SPLIT=1 ECO_SPLIT_SUFFIX=_split
-# TOP_ECO2_ROUTE_ALL = 1 routes the whole top again in the second round too
-TOP_ECO2_ROUTE_ALL ?= 0
-top_eco_2_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO2_ROUTE_ALL) ECO_CLOCK_SPLIT=0 ECO_SPLIT_SUFFIX=_split2
+# The second round routes the whole top again too (TOP_ECO2_ROUTE_ALL = 1): its incremental route on
+# build/bvh_builder's final database stopped in its third pass with DRT-1231 at a scan input of a flop whose
+# net it kept (runs/top_routed.rst). Without splits, the whole route moves only data wires along the same
+# guides, so the round repairs hold to 10 ps
+TOP_ECO2_ROUTE_ALL ?= 1
+top_eco_2_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO2_ROUTE_ALL) ECO_CLOCK_SPLIT=0 ECO_SPLIT_SUFFIX=_split2 \
+  ECO_HOLD_MARGIN=10
 
 # one round: $(1) input database, $(2) output, $(3) settings, $(4) pins without access point to start from.
 # Run again, up to three times, while the router stops with DRT-1231 at pins that the session then lists

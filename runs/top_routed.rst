@@ -253,3 +253,36 @@ with the router replaced by a message, ran the clock session (57 s) and the
 repair with three corners (495 s, 6.9 GB peak on three threads): 20 splits,
 751 slew buffers for 1,140 nets over 290 ps, 128 cells resized for setup,
 165 hold buffers, 936 cells more and 3,756 nets routed again.
+
+The second round's route
+------------------------
+
+The second round was first written to route only the nets that it touches.
+It was tried on build/bvh_builder's final database (5_3_eco.odb with its
+extracted wires), on three threads beside build/top_p3's detailed route,
+with the settings of commit 754ba82. The clock session found 133 register
+clock pins over 55 ps at typical behind 11 drivers (worst 61.0 ps, 15 pins
+over 60 ps); flavour swaps alone brought that to 0 pins over 60 ps, with 2
+drivers left at 55.4 ps. The repair buffered 746 nets over 290 ps (365
+buffers), resized 5 cells for setup and inserted 443 hold buffers::
+
+   eco: 808 cells more than before, 4617 nets routed again
+   [INFO DRT-0199]   Number of violations = 19565.
+   [INFO DRT-0199]   Number of violations = 1140.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_load_west1.payload_out\[403\]_reg/SI does not have access point
+   7750.90 s 20911980 kB
+
+The router stopped in its third pass after 2 hours 9 minutes, again at the
+scan input of a scan flop (SDFHx1) on a net that the round had kept: the
+sixth such stop, all on the SE or SI pin of an SDFHx1. In the router's
+source, the stop is raised when a pin that a worker takes in through a kept
+wire has none of its access points inside the worker's box. So the second
+round routes the whole top again as well (``TOP_ECO2_ROUTE_ALL = 1``), and
+does not split clock drivers, so that the whole route moves only data wires
+along the same guides; it repairs hold to 10 ps. On build/bvh_builder 37 of
+the 40 worst hold endpoints at FF were registers behind the split gates of
+u_centre's pair buffer 1 (33) or pair buffer 0 (3), and four were in lane
+3's rebase (the first 40 endpoints of the probe's report, FF alone). The
+whole-route variation of other paths has not been measured. Each round is
+about 100 minutes on 12 threads.
