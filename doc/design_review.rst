@@ -254,7 +254,15 @@ shows it closed, or what is still open.
        whole top again from the guides. On build/bvh_builder it ended with
        no marker in 101 minutes: setup -104.0 to -7.8 ps at SS, hold -7.5
        to -32.2 ps at FF on scan paths, slew pins 1,214 to 440
-       (runs/top_routed.rst). Still open: hold and slew need a second round
+       (runs/top_routed.rst). The worst hold misses were registers behind
+       clock gates that the ECO split, clocked 45 ps later once routed
+       (an OpenSTA probe at FF on the routed and final databases). The ECO
+       is now two rounds (754ba82), the second on the first one's routed
+       wires without splits, both with typical loaded and slew repaired to
+       290 ps. The second round's incremental route stopped in its third
+       pass with DRT-1231 at a scan input on build/bvh_builder, so it
+       routes the whole top again too. Still open: the two rounds have not
+       run on a top
    * - C7
      - 68 markers of M4.S.2 in the top's DRC.
      - low
@@ -276,7 +284,9 @@ shows it closed, or what is still open.
        36 to 54% cell area against 2 to 9% along the rest. Spreading that
        logic is left to the next placement.
      - runs/top_routed.rst (``make drc-map`` on the first pass,
-       runs/reports/top_drt_pass0_markers.txt)
+       runs/reports/top_drt_pass0_markers.txt). build/top_p3's route
+       (runs/top_strip.rst) had 46,409 markers after its first pass and 4
+       left from its 25th pass on, more than four hours in; still open
    * - C9
      - 39,348 cells after synthesis and 70,633 at global route against an
        estimate of about 15,000.

@@ -462,3 +462,14 @@ The records beside this table give the cause and fix of each.
      - 70,773
      - not recorded
      - top_strip.rst
+   * - build/bvh_builder's final database through an ECO round that routes only its touched nets (trial in ``build/`` scratch, settings of ``754ba82``)
+     - ``bvh_builder``
+     - ECO detailed route, stopped in its third pass (DRT-1231)
+     - -7.8 before
+     - -21.3 before
+     - -32.2 before
+     - 0
+     - 1,140 router markers after the second pass
+     - 69,712
+     - not recorded
+     - top_routed.rst

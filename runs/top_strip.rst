@@ -192,4 +192,28 @@ overflow:
      - 757.3 to 940.1 ps
 
 Its detailed route (make TOP_OUT=build/top_p3 THREADS=12 top-route) was
-started at the end of this period and is not recorded here.
+started at the end of a working period and stopped with it 17 minutes in,
+at 60% of its first pass, before it wrote a database.
+
+Detailed route
+--------------
+
+The route was started again at 08:05 the next period, on 12 threads, from
+the same global route (the stamps of every earlier stage matched). The
+markers after each pass::
+
+   46409  13801  11612  2860  1663  1200  797  651  471  424  295  172  147
+   51  46  46  14  14  10  10  9  9  6  6  4  4  4  4 ...
+
+The first pass had 46,409 markers against 42,002 on build/bvh_builder, and
+the route took about two hours to fall under 300, against 13 passes and 99
+minutes to none there. From the 25th pass on, 4 markers stayed (3 shorts on
+M2 and one on V2), through the router's later tile and stubborn-tile
+iterations. Most of those passes ran on one thread for 1 to 23 minutes
+each (one worker box), so the route goes on to its 64th iteration
+(``TOP_DRT_END_ITERATION``) unless they clear. It was at its 46th iteration
+at 12:05, four hours in, when this record was written. Where the four
+markers lie is known only once the route writes its report. Both rounds of
+the ECO route the whole top again from the guides, so these markers reach
+the final database only if the ECO's routes leave them too.
+

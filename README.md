@@ -34,8 +34,11 @@ LVS, grid, power and IR drop pass on it. The gate-level failure is fixed in the 
 since (338b95c), and the paths that crossed the lane row twice are moved
 into the north-west strip by placement (runs/top_strip.rst); build/top_p3
 holds both and reached global route with no overflow, setup +0.6 ps at SS
-and hold -7.7 ps at FF, and its detailed route was started at the end of
-this period. Figures in the table name their build and record.
+and hold -7.7 ps at FF. Its detailed route ran for over four hours this
+period and was at 4 markers, still running, when the period landed; the
+hold misses of build/bvh_builder were traced to the ECO's split of clock
+gates, and the ECO is now two rounds (754ba82). Figures in the table name
+their build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,16 +85,21 @@ Open:
 
 - the top's sign-off. build/bvh_builder's full sign-off ends SIGNOFF OPEN
   on setup (-7.8 ps, paths through the spine and back to the strip), hold
-  (-32.2 ps at FF on scan paths) and slew (413 pins), 15 clock pins at up
+  (-32.2 ps at FF, registers behind clock gates that the ECO split, clocked
+  45 ps later once routed) and slew (413 pins), 15 clock pins at up
   to 61.0 ps, the gate-level runs at power-up, and the M4.S.2 `tool:` row;
-  every miss is on signoff/pending. The ECO now routes the whole top again
-  after its repair, since its incremental route stopped five times with
-  DRT-1231; a second ECO round on the final wires has not run
-  (runs/top_routed.rst);
+  every miss is on signoff/pending. The ECO is now two rounds, each of
+  which routes the whole top again (incremental routes stopped six times
+  with DRT-1231, the last on a trial of the second round): the second
+  repairs on the first one's routed wires without splitting clock gates.
+  The two rounds have not yet run on a top (runs/top_routed.rst);
 - build/top_p3 (RTL of 338b95c, the strip group, scripts of 3be7bd0):
   global route with no overflow, setup +0.6 ps at SS, hold -7.7 ps at FF,
-  73 slew pins, 70,773 cells; its detailed route, ECO, GDS and sign-off are
-  to come (runs/top_strip.rst);
+  73 slew pins, 70,773 cells. Its detailed route, started again at the
+  beginning of this period, fell from 46,409 markers to 4 by its 25th pass
+  and kept those 4 for 20 passes more; it was still running at its 46th
+  iteration when this period landed, and its ECO rounds, GDS and sign-off
+  are to come (runs/top_strip.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
@@ -130,7 +138,7 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make flat-timing`, `make targets`, `make ir-maps` | flat timing across the hierarchy, SLVT share, utilisation and channels, and the IR maps of both levels with the notch probe (the lanes beside the notch against those under full bump cover), on the sign-off runs |
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
 | `make power-up`, `make power-up-bad` | the bench's power-up run with random, all-zeros and all-ones power-up state, checking every lane's reset at each clock edge with `rst_n` low, and the old lane reset register, which it must reject |
-| `make TOP_STRIP_GROUP=0 ... top-place`, `make TOP_ECO_ROUTE_ALL=0 ... top-eco` | placement without the north-west strip group, and the ECO with an incremental route of the touched nets only |
+| `make TOP_STRIP_GROUP=0 ... top-place`, `make TOP_ECO_ROUTE_ALL=0 TOP_ECO2_ROUTE_ALL=0 ... top-eco` | placement without the north-west strip group, and the ECO's two rounds with an incremental route of the touched nets only |
 | `make views-lef`, `make views-lib`, `make views-gds`, `make views-lane-lib` | the builder's and the lane's views read as a user reads them, against the routed builds |
 | `make cell-breakdown`, `make drc-map` | the top's cells by class, and a detailed-route pass's markers by rule and layer over the macros |
 | `make handoff` | the hand-off views of both levels gathered in build/handoff, each checked to be of its kind, with a manifest of sizes, sha256 and commit |
@@ -144,8 +152,10 @@ a memory kill, most of it in detailed routing (32 minutes, 20 GB) and two
 ECO rounds (about 35 and 22 minutes), and its sign-off 30 minutes with four
 jobs. The top's placement takes about 3 minutes, its tree stage 6 and its
 global route with repair 31 minutes at six to eight threads. Its detailed
-route took 99 minutes for 13 passes on 12 threads (17.7 GB), and its ECO,
-which routes the whole top again, 101 minutes with 24.2 GB; fill, the final
+route took 99 minutes for 13 passes on 12 threads (17.7 GB) on
+build/bvh_builder and over four hours on build/top_p3, and one ECO round,
+which routes the whole top again, 101 minutes with 24.2 GB (the ECO is now
+two such rounds); fill, the final
 database and the GDS took 20 minutes more, and its full sign-off 2 hours 36
 minutes with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
