@@ -161,6 +161,7 @@ minutes with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
-`make ci` on a clean clone of commit 276e11d passed all 21 of its steps in
-about 20 minutes with three threads for the flow and three jobs for
-sign-off; the commits after it change README, doc/ and runs/ only.
+`make ci` on a clean clone of commit 65072f9 passed all 21 of its steps in
+about 15 minutes with three threads for the flow and three jobs for
+sign-off, beside build/top_p3's detailed route; the commits after it change
+README only.
