@@ -98,8 +98,8 @@ Open:
   73 slew pins, 70,773 cells. Its detailed route, started again at the
   beginning of this period, fell from 46,409 markers to 4 by its 25th pass
   and kept those 4 for over 25 passes more; it was still running at its
-  51st of 64 iterations (13:20) when this period landed, and its ECO rounds, GDS and sign-off
-  are to come (runs/top_strip.rst);
+  51st of 64 iterations (13:20) when this period landed, and its ECO
+  rounds, GDS and sign-off are to come (runs/top_strip.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
