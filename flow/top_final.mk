@@ -1,4 +1,13 @@
-TOP_DRT_END_ITERATION ?= 64
+# With both ECO rounds routing the whole top again (TOP_ECO_ROUTE_ALL = TOP_ECO2_ROUTE_ALL = 1) the top is
+# routed three times and only the last route's wires reach the layout: the first two give the wires that
+# the next round's repair is timed on. Their late passes only clear a few markers (build/top_p3's route:
+# 51 markers after pass 14 at 2 h 4 min, 4 after pass 25 at 2 h 37 min, still 4 after pass 51 at
+# 4 h 25 min), so those two routes end after TOP_DRT_WIRES_END_ITERATION passes and the last one after
+# TOP_DRT_FINAL_END_ITERATION.
+TOP_DRT_FINAL_END_ITERATION ?= 64
+TOP_DRT_WIRES_END_ITERATION ?= 14
+TOP_DRT_END_ITERATION ?= $(if $(and $(filter 1,$(TOP_ECO)),$(filter 1,$(TOP_ECO_ROUTE_ALL))),$(TOP_DRT_WIRES_END_ITERATION),$(TOP_DRT_FINAL_END_ITERATION))
+TOP_ECO1_DRT_END_ITERATION ?= $(if $(filter 1,$(TOP_ECO2_ROUTE_ALL)),$(TOP_DRT_WIRES_END_ITERATION),$(TOP_DRT_FINAL_END_ITERATION))
 TOP_LANE_LIB_TYPICAL ?= $(dir $(TOP_TREE_LANE_LIB_SLOW))bvh_lane_typical.lib
 TOP_LANE_GDS ?= $(dir $(TOP_LANE_LEF))6_final.gds
 
@@ -11,7 +20,7 @@ TOP_ECO_ACCESS ?= flow/top/eco_access.txt
 # TOP_ECO_ROUTE_ALL = 1 routes the whole top again after the repair, from the guides (flow/top/eco.tcl says why)
 TOP_ECO_ROUTE_ALL ?= 1
 top_eco_settings = ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_REPAIR=1 ECO_HOLD_MARGIN=5 ECO_MAX_TRANSITION=290 \
-  ECO_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO=$(TOP_ECO)
+  ECO_SPREAD_RADIUS=3 TOP_ECO=$(TOP_ECO)
 top_final_settings = TOP_FILLERS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 
 # the routed top is timed with the lane views that its tree was balanced on
@@ -42,14 +51,16 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/drt.sha
 # repair (TOP_ECO_ROUTE_ALL); the second (5_3_eco) repairs on the first one's routed wires what that route
 # moved, and routes again only the nets that it touches.
 top_eco_rounds = 5_3_eco_1 5_3_eco
-top_eco_1_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_CLOCK_SPLIT=1 ECO_SPLIT_SUFFIX=_split
+top_eco_1_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_CLOCK_SPLIT=1 ECO_SPLIT_SUFFIX=_split \
+  ECO_DRT_END_ITERATION=$(TOP_ECO1_DRT_END_ITERATION) ECO_MARKERS=$(TOP_OUT)/reports/drt_violations.rpt
 # The second round routes the whole top again too (TOP_ECO2_ROUTE_ALL = 1): its incremental route on
 # build/bvh_builder's final database stopped in its third pass with DRT-1231 at a scan input of a flop whose
 # net it kept (runs/top_routed.rst). Without splits, the whole route moves only data wires along the same
 # guides, so the round repairs hold to 10 ps
 TOP_ECO2_ROUTE_ALL ?= 1
 top_eco_2_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO2_ROUTE_ALL) ECO_CLOCK_SPLIT=0 ECO_SPLIT_SUFFIX=_split2 \
-  ECO_HOLD_MARGIN=10
+  ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=$(TOP_DRT_FINAL_END_ITERATION) \
+  ECO_MARKERS=$(TOP_OUT)/reports/5_3_eco_1_violations.rpt
 
 # one round: $(1) input database, $(2) output, $(3) settings, $(4) pins without access point to start from.
 # Run again, up to three times, while the router stops with DRT-1231 at pins that the session then lists

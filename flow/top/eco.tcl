@@ -143,6 +143,47 @@ proc route_all_again {} {
   }
   puts "eco: every net routed again, $cleared nets' wires removed"
 }
+# The input route's last markers: build/top_p3's first route kept 4 markers from its 25th pass to its
+# 51st (shorts on M2 to M4 between pins of AO21, NOR2 and INV cells), all within 3 um of one place in the
+# spine under lane 2 (x 465.5, y 50 um), where 51 of the 14th pass's markers lay in 10 by 20 um, among
+# cells at 75% of the area. Cells within ECO_SPREAD_RADIUS um of a marker of the input route get one
+# site of padding each side before the repair's legalisation, which spreads them out; tried on that
+# placement with the 14th pass's markers, 609 cells padded, 350 moved, at most 3.8 um, and the
+# placement stayed legal. Padding is set in this session only; the file must exist, and a route with no
+# marker writes it empty.
+proc spread_at_markers {} {
+  set file $::env(ECO_MARKERS)
+  if {![file exists $file]} { error "eco: no marker report $file of the input route" }
+  set centres {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    } elseif {[string match "*bbox*" $line]} {
+      error "eco: unparsed marker line in $file: $line"
+    }
+  }
+  close $handle
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set radius $::env(ECO_SPREAD_RADIUS)
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach centre $centres {
+      if {abs($cx - [lindex $centre 0]) <= $radius && abs($cy - [lindex $centre 1]) <= $radius} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+        break
+      }
+    }
+  }
+  puts [format "eco: %d cells within %s um of the input route's %d markers padded by one site each side" \
+    $padded $radius [llength $centres]]
+}
 set end "global_route -end_incremental\n"
 if {[string first $end $text] < 0 || [string first $end $text] != [string last $end $text]} {
   error "eco: flow/common/eco.tcl does not end the incremental route exactly once"
@@ -157,6 +198,11 @@ foreach {from to} [list {write_db $out/5_3_eco.odb} {write_db $out/$::env(ECO_OU
 if {$::env(ECO_ROUTE_ALL)} {
   set round [string map [list $end "${end}route_all_again\n"] $round]
 }
+set legalise "\ndetailed_placement\n"
+if {[string first $legalise $round] < 0 || [string first $legalise $round] != [string last $legalise $round]} {
+  error "eco: flow/common/eco.tcl does not legalise exactly once"
+}
+set round [string map [list $legalise "\nspread_at_markers${legalise}"] $round]
 set handle [open $out/$::env(ECO_OUTPUT)_round.tcl w]
 puts -nonewline $handle $round
 close $handle
