@@ -304,3 +304,63 @@ The check passes at SS, TT and FF (every port within 5 ps), and ``make views-lan
 deletes the labels so that the two arcs merge into the latest, is rejected on 449 outputs. A design
 that writes SDF from these views would carry ``COND early``, which names no signal; the project
 writes none.
+
+The builder's views on a routed top
+-----------------------------------
+
+The builder's Liberty views had only been checked on a placed top. Written
+by flow/top/views.tcl from build/bvh_builder's final database and wires
+(in a folder of their own, with the lane views of build/bvh_lane) and read
+by ``make views-lib`` against flat timing of both netlists, they missed at
+every corner, 18 port slacks in all outside 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup, before
+     - input hold, before
+     - input setup, after
+     - input hold, after
+   * - SS
+     - 6 over, -23.5 ps (``test_mode`` fall)
+     - 4 over, +15.7 ps (``ring_rst_n`` rise)
+     - 0 over, +3.8 ps (``scan_en``)
+     - 0 over, -0.3 ps (``rst_n``)
+   * - TT
+     - 3 over, -10.6 ps (``ring_rst_n``)
+     - 2 over, +9.8 ps (``ring_rst_n``)
+     - 0 over, +2.5 ps
+     - 0 over, -0.4 ps
+   * - FF
+     - 3 over, -6.5 ps (``ring_rst_n``)
+     - 2 over, +6.0 ps (``ring_rst_n``)
+     - 0 over, +1.4 ps
+     - 0 over, -0.5 ps
+
+Output arcs were within 2 ps at every corner before and after. Two causes
+were found. ``ring_rst_n`` (17 fF) and ``ring_capture`` (10 fF) reach their
+first buffer over a long routed wire. The views had been measured with the
+driving cell's slew alone at the pin, while a chip lumps the pin's whole
+capacitance on its driver, so the model's hold check on ``ring_rst_n`` was
+15.7 ps optimistic at SS. Inputs are now timed with the SDC's driving cell
+on the routed wire, and a timing session of the model alone measures that
+cell's delay into each model pin, which is taken out of every check and
+arc. The second cause was ``test_mode``, a mux select whose single
+non-unate arc to ``in_ready`` and ``out_valid`` gave each edge the worse
+of both senses (590 ps against about 562 ps flat for a falling edge). Arcs
+are now measured by edge pair, and where both senses have paths the
+output gets a positive-unate and a negative-unate arc.
+
+After the change the check ends with::
+
+   check_views_lib: every port slack of the model within 5.0 ps of flat timing at 3 corners
+
+and ``make views-lib-bad`` on the same folders is still rejected. Every one
+of the 541 data inputs keeps its setup and hold checks at each corner, and
+``scan_en`` and ``test_mode`` have them against both clocks. Not run: the
+abstract view (unchanged), build/top_p3's views, timing of each mode on
+its own constraints (the views merge both modes with ``scan_en`` and
+``test_mode`` free), and a bad input for the new guards of the drive
+session. The correction is exact for the SDC's driving cell
+(BUFx4_ASAP7_75t_R) only.

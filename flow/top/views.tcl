@@ -1,5 +1,4 @@
 source flow/common/platform.tcl
-set_thread_count $::env(THREADS)
 set out $::env(TOP_OUT)
 set view $::env(TOP_VIEW)
 
@@ -33,6 +32,55 @@ proc input_slacks {inputs clocks} {
   }
   return $slacks
 }
+
+# The delay that a chip gives the driving cell in front of each model pin, into the pin's capacitance
+# alone. It is taken out of every input check and arc below, which are timed with that cell on the routed
+# input wire, because the wire's resistance hides part of its capacitance from the driver (15.7 ps of hold
+# on ring_rst_n at SS on build/bvh_builder).
+if {[info exists ::env(TOP_VIEW_MODEL)]} {
+  foreach lib [liberty_files [dict get {slow SS fast FF typical TT} $view]] { read_liberty $lib }
+  read_liberty [macro_liberty fakeram7_256x256]
+  read_liberty $::env(TOP_VIEW_MODEL)
+  set handle [open $::env(TOP_VIEW_MODEL)]
+  set pins [regexp -all -inline {\n\s*pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)\s*;} [read $handle]]
+  close $handle
+  set widths [dict create]
+  set directions [dict create]
+  foreach {match name direction} $pins {
+    set index -1
+    regexp {^([^\[]+)\[(\d+)\]$} $name -> name index
+    dict set directions $name $direction
+    if {![dict exists $widths $name] || $index > [dict get $widths $name]} { dict set widths $name $index }
+  }
+  set wrapper [file rootname $::env(TOP_VIEW_DRIVES)].v
+  set handle [open $wrapper w]
+  puts $handle "module views_wrapper ([join [dict keys $widths] {, }]);"
+  dict for {name width} $widths {
+    puts $handle "  [dict get $directions $name] [expr {$width >= 0 ? "\[$width:0\] " : ""}]$name;"
+  }
+  puts $handle "  bvh_builder u_model ([join [lmap name [dict keys $widths] { format .%s(%s) $name $name }] {, }]);"
+  puts $handle "endmodule"
+  close $handle
+  read_verilog $wrapper
+  link_design views_wrapper
+  read_sdc $::env(TOP_VIEW_MODEL_SDC)
+  set_cmd_units -time ps -capacitance fF
+  set inputs [all_inputs -no_clocks]
+  set_input_delay 0 -clock clk $inputs
+  # sta crashes on a pin's arrival read ahead of the first search, which a slack read starts
+  get_property [lindex $inputs 0] slack_max_rise
+  set handle [open $::env(TOP_VIEW_DRIVES) w]
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
+    if {[llength $pins] != 1} { error "views: [llength $pins] model pins on input $name" }
+    puts $handle [list $name [lmap item {max_rise max_fall min_rise min_fall} { get_property [lindex $pins 0] arrival_$item }]]
+  }
+  close $handle
+  exit
+}
+
+set_thread_count $::env(THREADS)
 
 # Abstract, with the obstructions cut to the L so that the cluster can use the notch. Every layer of
 # the routed top is occupied, so each would otherwise be blocked over the whole bounding box.
@@ -83,38 +131,17 @@ set ::clock_tree_built 1
 
 # write_timing_model keeps the port environment in its arcs: the driving cell's delay in every input check
 # and the 10 fF load in every clock-to-output table, which the chip then counts a second time (19.5 ps on
-# out_data at SS on build/top_v3). The model is written without both, and each input keeps the slew that
-# the driving cell gives it, which a session of its own measures, since a driving cell cannot be removed.
-if {[info exists ::env(TOP_VIEW_SLEWS)]} {
-  read_sdc $::env(TOP_SDC)
-  set handle [open $::env(TOP_VIEW_SLEWS) w]
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach side {max min} {
-      foreach edge {rise fall} {
-        puts $handle "set_input_transition -$edge -$side [get_property $port slew_${side}_$edge] \[get_ports {$name}\]"
-      }
-    }
-  }
-  close $handle
-  exit
-}
-set slews $out/views_${view}_slews.sdc
-file delete -force $slews
-set ::env(TOP_VIEW_SLEWS) $slews
-exec openroad -no_init -threads $::env(THREADS) -exit [info script] >& $out/views_${view}_slews.log
-unset ::env(TOP_VIEW_SLEWS)
-if {![file exists $slews] || [file size $slews] == 0} { error "views: the input slews were not written, see $out/views_${view}_slews.log" }
-
-# The port budgets and path exceptions go too. The checks are measured below from input delays of their
-# own, and each one is the single-cycle check at its pin; the multicycle paths of the static inputs and the
-# bounds between the clocks are the chip's to set on its own paths.
+# out_data at SS on build/top_v3). The load goes, and the driving cell stays on the routed input wire while
+# everything is measured. Its delay into the pin alone is then taken out of the model's inputs. The port
+# budgets and path exceptions go too. The checks are measured below from input delays of their own, and
+# each one is the single-cycle check at its pin; the multicycle paths of the static inputs and the bounds
+# between the clocks are the chip's to set on its own paths.
 set handle [open $::env(TOP_SDC)]
 set constraints [read $handle]
 close $handle
-set removed {set_driving_cell|set_load|set_input_delay|set_output_delay|set_multicycle_path|set_max_delay|set_min_delay|set_false_path}
+set removed {set_load|set_input_delay|set_output_delay|set_multicycle_path|set_max_delay|set_min_delay|set_false_path}
 if {[regexp -all -line {^\s*(set_driving_cell|set_load)\s} $constraints] != 2
-    || [regexp -line "^\\s*($removed)\\s.*\\\\\$" $constraints]} {
+    || [regexp -line "^\\s*($removed|set_driving_cell)\\s.*\\\\\$" $constraints]} {
   error "views: $::env(TOP_SDC) should set one driving cell and one load, and each port or exception command on a line of its own"
 }
 regsub -all -line "^\\s*($removed)\\s\[^\\n\]*\$" $constraints "" constraints
@@ -122,7 +149,6 @@ set handle [open $out/views_${view}_read.sdc w]
 puts -nonewline $handle $constraints
 close $handle
 read_sdc $out/views_${view}_read.sdc
-source $slews
 write_sdc -no_timestamp $out/views_$view.sdc
 set_cmd_units -time ps -capacitance fF
 
@@ -156,13 +182,71 @@ if {![file exists $out/$name.lib.written] || [file size $out/$name.lib.written] 
 set handle [open $out/$name.lib.written]
 set model [split [read $handle] \n]
 close $handle
+
+# the driving cell's delay into each input pin of the model, in a timing session of its own
+set handle [open $out/views_${view}_model.sdc w]
+puts $handle [join [regexp -all -inline -line {^\s*(?:create_clock|set_timing_derate|set_driving_cell)\s.*$} $constraints] \n]
+close $handle
+set drives_file $out/views_${view}_drives.txt
+file delete -force $drives_file
+set ::env(TOP_VIEW_MODEL) $out/$name.lib.written
+set ::env(TOP_VIEW_MODEL_SDC) $out/views_${view}_model.sdc
+set ::env(TOP_VIEW_DRIVES) $drives_file
+exec sta -no_init -no_splash -threads $::env(THREADS) -exit [info script] >& $out/views_${view}_drives.log
+unset ::env(TOP_VIEW_MODEL) ::env(TOP_VIEW_MODEL_SDC) ::env(TOP_VIEW_DRIVES)
 file delete $out/$name.lib.written
+set drives {}
+if {[file exists $drives_file]} {
+  set handle [open $drives_file]
+  foreach entry [split [string trim [read $handle]] \n] {
+    lassign $entry port figures
+    foreach item {max_rise max_fall min_rise min_fall} value $figures { dict set drives $port {*}[split $item _] $value }
+  }
+  close $handle
+}
+foreach port $inputs {
+  set port [get_full_name $port]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      if {![dict exists $drives $port $side $edge] || ![string is double -strict [dict get $drives $port $side $edge]]
+          || abs([dict get $drives $port $side $edge]) > 1e4} {
+        error "views: no driving cell delay into $port ($side $edge), see $out/views_${view}_drives.log"
+      }
+    }
+  }
+}
+
+# a copy of a timing group with its sense and label set and each delay table moved from the latest to a target
+proc copy_arc {group sense label targets latest} {
+  set copy {}
+  set edge ""
+  foreach line $group {
+    if {$sense ne "" && [regexp {^\s*timing_sense : \w+;$} $line]} continue
+    if {[regexp {^(\s*)timing_type : \w+;$} $line -> indent]} {
+      if {$sense ne ""} { lappend copy "${indent}timing_sense : $sense;" }
+      lappend copy $line
+      if {$label ne ""} { lappend copy "${indent}sdf_cond : \"$label\";" }
+      continue
+    }
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent table]} {
+      set shift [expr {[dict get $targets $edge] - [dict get $latest $edge]}]
+      set values [lmap value [split [string map {" " ""} $table] ,] { format %.5f [expr {$value + $shift}] }]
+      set line "${indent}values(\"[join $values ,]\");"
+      set edge ""
+    }
+    lappend copy $line
+  }
+  return $copy
+}
 
 set rewritten [list \
   "/* written by flow/top/views.tcl from [file tail $out]/5_3_eco.odb and 6_final.spef. Checks are timed with the" \
-  "   builder's derates and hold no port environment or path exception. Each output arc has a second copy from" \
-  "   its earliest arrival, labelled by sdf_cond \"early\" so that a reader keeps both; min analysis takes the" \
-  "   earlier arc and max analysis the later. */"]
+  "   builder's derates and hold no path exception. Inputs are timed with the flow's driving cell on the routed" \
+  "   wire, less that cell's delay into the pin's capacitance alone. Each output arc has a second copy from its" \
+  "   earliest arrival, labelled by sdf_cond \"early\" so that a reader keeps both; min analysis takes the" \
+  "   earlier arc and max analysis the later. An input that reaches an output along paths of both senses gets" \
+  "   an arc of each sense, the negative ones labelled \"negative\" and \"negative early\". */"]
 set pin ""
 set related ""
 set side ""
@@ -186,52 +270,110 @@ foreach line $model {
     }
     if {$type eq "rising_edge" && $from in $clocks} {
       set latest [dict get $arrivals $pin max]
-      set earliest [dict get $arrivals $pin min]
+      set copies [list [list "" "" $latest [dict get $arrivals $pin min]]]
     } elseif {$type eq "combinational" && $from ni $clocks} {
-      set latest {}
-      set earliest {}
+      # every pair of edges on its own, each less the driving cell's delay into the input pin alone
+      set pairs {}
       set_input_delay 0 -clock clk [get_ports $from]
-      foreach path_side {max min} bound {latest earliest} {
-        foreach path_edge {rise fall} {
-          set ends [find_timing_paths -from [get_ports $from] -${path_edge}_to [get_ports $pin] -path_delay $path_side -unconstrained]
-          dict set $bound $path_edge [expr {[llength $ends] == 1 ? [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]] : "INF"}]
+      foreach path_side {max min} {
+        foreach from_edge {rise fall} {
+          foreach to_edge {rise fall} {
+            set ends [find_timing_paths -${from_edge}_from [get_ports $from] -${to_edge}_to [get_ports $pin] \
+              -path_delay $path_side -unconstrained]
+            if {[llength $ends] == 1} {
+              dict set pairs $path_side $from_edge $to_edge [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+            }
+          }
         }
       }
       unset_input_delay -clock clk [get_ports $from]
+      set latest {}
+      foreach to_edge {rise fall} {
+        set reached [lmap from_edge {rise fall} {
+          if {![dict exists $pairs max $from_edge $to_edge]} continue
+          dict get $pairs max $from_edge $to_edge
+        }]
+        dict set latest $to_edge [expr {[llength $reached] ? [tcl::mathfunc::max {*}$reached] : "INF"}]
+      }
+
+      # A mux select such as test_mode reaches an output along paths of both senses, with different delays.
+      # One non-unate arc would give each input edge the worse of both (23.5 ps at SS on build/bvh_builder),
+      # so each sense gets an arc of its own where both of its pairs of edges have a path. An arc with only
+      # part of a sense stays non-unate, which covers every pair.
+      set senses {positive_unate {rise rise fall fall} negative_unate {rise fall fall rise}}
+      set complete {}
+      set present 0
+      foreach {sense sources} $senses {
+        set count 0
+        foreach {to_edge from_edge} $sources {
+          if {[dict exists $pairs max $from_edge $to_edge] && [dict exists $pairs min $from_edge $to_edge]} { incr count }
+          if {[dict exists $pairs max $from_edge $to_edge] || [dict exists $pairs min $from_edge $to_edge]} { incr present }
+        }
+        if {$count == 2} { lappend complete $sense $sources }
+      }
+      if {[llength $complete] == 0 || [llength $complete] == 2 && $present > 2} {
+        set complete {non_unate {rise {rise fall} fall {rise fall}}}
+      }
+      set copies {}
+      foreach {sense sources} $complete {
+        set late {}
+        set soon {}
+        foreach {to_edge from_edges} $sources {
+          set highest {}
+          set lowest {}
+          foreach from_edge $from_edges {
+            if {[dict exists $pairs max $from_edge $to_edge]} {
+              lappend highest [expr {[dict get $pairs max $from_edge $to_edge] - [dict get $drives $from max $from_edge]}]
+            }
+            if {[dict exists $pairs min $from_edge $to_edge]} {
+              lappend lowest [expr {[dict get $pairs min $from_edge $to_edge] - [dict get $drives $from min $from_edge]}]
+            }
+          }
+          dict set late $to_edge [expr {[llength $highest] ? [tcl::mathfunc::max {*}$highest] : "INF"}]
+          dict set soon $to_edge [expr {[llength $lowest] ? [tcl::mathfunc::min {*}$lowest] : "INF"}]
+        }
+        set label [expr {[llength $copies] ? "negative" : ""}]
+        lappend copies [list $sense $label $late $soon]
+      }
     } else {
       error "views: a $type arc from $from to $pin, which has no earliest copy"
     }
-    set early {}
+
+    # the latest table, read at the output's load, against the latest arrival
     foreach copied $group {
-      if {[regexp {^(\s*)timing_type : \w+;$} $copied -> indent]} {
-        lappend early $copied "${indent}sdf_cond : \"early\";"
-        continue
-      }
       if {[regexp {^\s*cell_(rise|fall)\(} $copied -> edge]} {
         set loads {}
       } elseif {$edge ne "" && [regexp {^\s*index_1\("([^"]+)"\);$} $copied -> axis]} {
         set loads [split [string map {" " ""} $axis] ,]
-      } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]+)"\);$} $copied -> indent table]} {
+      } elseif {$edge ne "" && [regexp {^\s*values\("([^"]+)"\);$} $copied -> table]} {
         set values [split [string map {" " ""} $table] ,]
-        set late [dict get $latest $edge]
-        set soon [dict get $earliest $edge]
-        if {![string is double -strict $late] || ![string is double -strict $soon] || abs($late) > 1e6
-            || abs($soon) > 1e6 || $soon > $late || [llength $loads] < 2 || [llength $loads] != [llength $values]} {
-          error "views: no arrivals from $from at $pin ($edge) to set against its table"
+        if {![string is double -strict [dict get $latest $edge]] || [llength $loads] < 2 || [llength $loads] != [llength $values]} {
+          error "views: no latest arrival from $from at $pin ($edge) to set against its table"
         }
         set modelled [table_value $loads $values $load]
-        if {abs($modelled - $late) > 0.1} {
+        if {abs($modelled - [dict get $latest $edge]) > 0.1} {
           error [format "views: the table from %s to %s (%s) gives %.3f ps at %s fF, %.3f ps off its latest arrival" \
-            $from $pin $edge $modelled $load [expr {$modelled - $late}]]
+            $from $pin $edge $modelled $load [expr {$modelled - [dict get $latest $edge]}]]
         }
-        set spread [expr {max($spread, $late - $soon)}]
-        set copied "${indent}values(\"[join [lmap value $values { format %.5f [expr {$value - $late + $soon}] }] ,]\");"
         set edge ""
       }
-      lappend early $copied
     }
-    lappend rewritten {*}$group {*}$early
-    incr doubled
+
+    foreach copy $copies {
+      lassign $copy sense label late soon
+      foreach edge {rise fall} {
+        set high [dict get $late $edge]
+        set low [dict get $soon $edge]
+        if {![string is double -strict $high] || ![string is double -strict $low] || abs($high) > 1e6 || abs($low) > 1e6 || $low > $high} {
+          error "views: no arrivals from $from at $pin ($edge, $sense) to set against its table"
+        }
+        set spread [expr {max($spread, $high - $low)}]
+      }
+      lappend rewritten {*}[copy_arc $group $sense $label $late $latest] \
+        {*}[copy_arc $group $sense [string trim "$label early"] $soon $latest]
+      incr doubled
+    }
+    set edge ""
     set group ""
     continue
   }
@@ -242,7 +384,7 @@ foreach line $model {
     continue
   }
 
-  # checks with derates, still one figure an edge at the slew that the driving cell gives
+  # checks with derates, less the driving cell's delay into the pin alone
   if {[regexp {^library \(} $line]} {
     set line "library ($name) \{"
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -271,7 +413,8 @@ foreach line $model {
     }
     set slack [dict get $derated $related $pin $end]
     if {$slack eq "INF"} { error "views: no $end measured at $pin against $related with derates" }
-    set line "${indent}values(\"[format %.5f [expr {$found - $slack}]]\");"
+    set drive [dict get $drives $pin $side $edge]
+    set line "${indent}values(\"[format %.5f [expr {$side eq "max" ? $found - $slack - $drive : $found - $slack + $drive}]]\");"
     set edge ""
     incr checks
   }
