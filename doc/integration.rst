@@ -150,8 +150,10 @@ The Liberty models carry no port environment. The flow's SDC drives every
 input with a ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF, and
 ``write_timing_model`` keeps both in its arcs, so the chip would count them
 a second time. The models are therefore written without the driving cell and
-the load, and each input keeps the slew that the driving cell gives it. The
-chip adds its own driver and load. The arcs have no derate, since the chip
+the load. Inputs are timed with the driving cell on the routed input wire,
+whose resistance hides part of the wire's capacitance from the driver, and
+the cell's delay into the model pin alone is then taken out of every check
+and arc. The chip adds its own driver and load. The arcs have no derate, since the chip
 derates them as it derates its own cells. A check is not derated by the
 chip, so the checks are written with the level's derates in them. The models
 have no clock uncertainty.
@@ -165,10 +167,14 @@ Each output has two clock-to-output arcs. The first is the latest path. The
 second is the same table moved to the earliest path and labelled
 ``sdf_cond : "early"``, so that a timer keeps both and takes the earlier for
 hold and the later for setup. The lane's views are written the same way.
+``test_mode``, a mux select, has paths of both senses to ``in_ready`` and
+``out_valid``, so those outputs get a positive-unate and a negative-unate
+arc from it (the latter labelled ``"negative"`` and ``"negative early"``).
 The figures in this section are those of build/top_v3's views, which had
 only the latest arc; the earliest path was then up to 31 ps sooner at SS and
-19 ps at FF. The views with both arcs have not yet been checked on a routed
-top.
+19 ps at FF. The views of the current script were checked on
+build/bvh_builder's final database and wires (below); the views of the top
+that is to be signed off have not yet been written.
 
 The views were checked as a user reads them, with ``VIEWS_TOP_RUN`` naming a
 folder that holds build/top_v3's database, netlist, SPEF and layout beside
@@ -181,7 +187,7 @@ and ``views-gds-bad``).
 
    * - Check
      - What it does
-     - Result on build/top_v3
+     - Result
    * - ``make views-lef``
      - places the abstract in a test die beside a blockage of the notch,
        with the kit's cells and the lane's abstract, and checks obstructions,
@@ -192,15 +198,17 @@ and ``views-gds-bad``).
      - times each corner's model in a wrapper and the flat netlists of the
        top and lanes with their SPEF, with the same clocks, driver and load,
        and compares every port's slack (5 ps allowed)
-     - fails, see below
+     - passes on build/bvh_builder at SS, TT and FF; failed on build/top_v3
+       with the earlier script, see below
    * - ``make views-gds``
      - reads the layout against the abstract: bounding box, the L's edges,
        nothing in the notch, every pin rectangle drawn and every signal pin
        labelled
-     - fails, see below
+     - fails on build/top_v3, see below
 
 The Liberty check gives the following largest differences (model less
-flat, ps).
+flat, ps), on build/top_v3 with the script of that time and on
+build/bvh_builder with the current one.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +217,11 @@ flat, ps).
      - SS
      - TT
      - FF
-   * - setup and hold at every other input
+   * - every input and output on build/bvh_builder
+     - -0.7 to +3.8
+     - -0.9 to +2.5
+     - -0.8 to +1.4
+   * - build/top_v3 from here on: setup and hold at every other input
      - within 5
      - within 5
      - within 5
@@ -238,10 +250,12 @@ flat, ps).
      - +17.5
      - +14.1
 
-The earliest clock to output is the single table described above. The
-static inputs ``scan_en`` and ``test_mode`` also drive pins of the lanes,
-where the model was written on the lanes' own Liberty views. Those
-differences and that of ``ring_update`` were not traced to their paths.
+On build/top_v3 the earliest clock to output was the single table
+described above. On build/bvh_builder, with the earlier script, the checks
+of ``ring_rst_n`` and ``ring_capture`` missed by up to 15.7 ps (hold at SS)
+because their long input wires were timed with the driver's slew alone,
+and ``test_mode`` setup by 23.5 ps because of its single non-unate arc.
+The rows of build/top_v3 from ``scan_en`` on were not traced to their paths.
 The layout
 check fails on one shape. The floorplan's placement blockages are streamed
 on layer 31/0, which is not a layer of the kit, and one of them covers the

@@ -198,22 +198,62 @@ at 60% of its first pass, before it wrote a database.
 Detailed route
 --------------
 
-The route was started again at 08:05 the next period, on 12 threads, from
-the same global route (the stamps of every earlier stage matched). The
-markers after each pass::
+The route was started again the next period, on 12 threads, from the same
+global route (the stamps of every earlier stage matched). The markers
+after each pass::
 
    46409  13801  11612  2860  1663  1200  797  651  471  424  295  172  147
    51  46  46  14  14  10  10  9  9  6  6  4  4  4  4 ...
 
 The first pass had 46,409 markers against 42,002 on build/bvh_builder, and
 the route took about two hours to fall under 300, against 13 passes and 99
-minutes to none there. From the 25th pass on, 4 markers stayed (3 shorts on
-M2 and one on V2), through the router's later tile and stubborn-tile
-iterations. Most of those passes ran on one thread for 1 to 23 minutes
-each (one worker box), so the route goes on to its 64th iteration
-(``TOP_DRT_END_ITERATION``) unless they clear. It was at its 46th iteration
-at 12:05, four hours in, when this record was written. Where the four
-markers lie is known only once the route writes its report. Both rounds of
-the ECO route the whole top again from the guides, so these markers reach
-the final database only if the ECO's routes leave them too.
+minutes to none there. From the 25th pass on, 4 markers stayed through the
+router's later tile and stubborn-tile iterations, most of which ran on one
+thread for 1 to 23 minutes each. The run was stopped by the end of the
+period at its 52nd iteration, before it wrote a database. Its report of
+the 50th pass places the four at one spot::
 
+   Short  _21433_ / east2_payload[259]   (466.70, 50.63) on M2
+   Short  u_pair23.grant_data[23] / net58899   (465.48, 50.60) on M2
+   Short  _15550_ / net45111   (465.66, 50.28) on M3
+   Short  _21419_ / net40601   (465.71, 48.13) on M2
+
+That is the spine under lane 2, 10 um below its pin edge, where INV, NOR2
+and AO21 cells of the pair-buffer and rebase logic fill 75% of a 5.4 um
+square (the die's mean is 26%). 51 of the 14th pass's markers lay within
+10 by 20 um of it. The other markers of every pass after the 13th were
+gone by the 25th.
+
+Both rounds of the ECO route the whole top again, so only the last route's
+wires reach the layout, and the first two give the wires that the next
+round's repair is timed on. Those two now end after 14 passes
+(``TOP_DRT_WIRES_END_ITERATION``, commit 5cd3587), and the last one after
+64. Each round also pads by one site, before its legalisation, the cells
+within 3 um of its input route's markers, which spreads them out. Tried on
+the placement of build/top_p3 with the 14th pass's markers, 609 cells were
+padded, 350 moved (at most 3.8 um), and the placement stayed legal; a
+smoke run of the first round on build/bvh_builder (router left out) padded
+470 cells and passed its placement check.
+
+The route of 14 passes then took 1 h 52 min on 12 threads, with a peak of
+18.5 GB, and ended with 46 markers, 14 of them shorts on M2::
+
+   router violations                      46
+     Lef58EolKeepOut M2                    9
+     Short M2                             14
+     ...
+   runtime                          6700.10 s elapsed, 18542488 kB peak
+
+The first ECO round timed those wires at::
+
+   setup WNS (slow)        -69.8 ps
+   setup TNS (slow)       -474.3 ps
+   hold WNS (fast)         -10.0 ps
+   hold TNS (fast)        -165.6 ps
+   max slew violations      2587
+
+where slew is counted against the round's own 290 ps, with 3,662 of 14,885 register clock pins over 55 ps at TT behind 137 leaf
+drivers before the swaps, and 337 behind 17 drivers after three rounds of
+faster flavours, those 17 to be split. The round swapped 137 drivers,
+padded 586 cells at the 46 markers, added 1,142 cells and routed all
+64,599 nets again.
