@@ -462,6 +462,17 @@ The records beside this table give the cause and fix of each.
      - 70,773
      - not recorded
      - top_strip.rst
+   * - the same, detailed route of 14 passes (``build/top_p3``, scripts of ``5cd3587``)
+     - ``bvh_builder``
+     - detailed route, input of the ECO's first round
+     - -69.8
+     - -474.3
+     - -10.0
+     - 0
+     - 46 router markers
+     - 70,773
+     - 12,097 um2
+     - top_strip.rst
    * - build/bvh_builder's final database through an ECO round that routes only its touched nets (trial in ``build/`` scratch, settings of ``754ba82``)
      - ``bvh_builder``
      - ECO detailed route, stopped in its third pass (DRT-1231)

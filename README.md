@@ -34,17 +34,19 @@ LVS, grid, power and IR drop pass on it. The gate-level failure is fixed in the 
 since (338b95c), and the paths that crossed the lane row twice are moved
 into the north-west strip by placement (runs/top_strip.rst); build/top_p3
 holds both and reached global route with no overflow, setup +0.6 ps at SS
-and hold -7.7 ps at FF. Its detailed route ran for over four hours this
-period and was at 4 markers, still running, when the period landed; the
-hold misses of build/bvh_builder were traced to the ECO's split of clock
-gates, and the ECO is now two rounds (754ba82). Figures in the table name
-their build and record.
+and hold -7.7 ps at FF. Its first detailed route kept 4 markers at one spot
+under lane 2 from its 25th pass to its 51st; routes whose wires the next
+ECO round replaces now end after 14 passes, and each round spreads the
+cells at its input route's markers (5cd3587). The route of 14 passes ended
+with 46 markers, setup -69.8 ps at SS and hold -10.0 ps at FF on its wires,
+and the first of the ECO's two rounds was running when this period landed.
+Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -7.8 ps in its sign-off of build/bvh_builder after the ECO (4 endpoints, u_pair45 through the spine; -104.0 ps on the routed wires before it); build/top_p3 +4.8 ps at placement, -62.5 ps at the tree stage and +0.6 ps at global route | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/top_routed.rst, runs/top_strip.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -32.2 ps in build/bvh_builder's sign-off (82 endpoints, scan paths between clock regions; -7.5 ps routed before the ECO); build/top_p3 -7.7 ps at global route | as above |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -7.8 ps in its sign-off of build/bvh_builder after the ECO (4 endpoints, u_pair45 through the spine; -104.0 ps on the routed wires before it); build/top_p3 +4.8 ps at placement, -62.5 ps at the tree stage, +0.6 ps at global route and -69.8 ps on the wires of its first route | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/top_routed.rst, runs/top_strip.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -32.2 ps in build/bvh_builder's sign-off (82 endpoints, scan paths between clock regions; -7.5 ps routed before the ECO); build/top_p3 -7.7 ps at global route and -10.0 ps on the wires of its first route | as above |
 | slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 413 pins at SS in build/bvh_builder's sign-off (worst 560 ps on a repair net; 1,214 routed before the ECO) | as above |
 | clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top port skew met in build/bvh_builder's sign-off, 15 register clock pins over 60 ps at TT (worst 61.0 ps; 1,627 before the ECO) | as above |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed | lane sign-off, size |
@@ -95,20 +97,27 @@ Open:
   The two rounds have not yet run on a top (runs/top_routed.rst);
 - build/top_p3 (RTL of 338b95c, the strip group, scripts of 3be7bd0):
   global route with no overflow, setup +0.6 ps at SS, hold -7.7 ps at FF,
-  73 slew pins, 70,773 cells. Its detailed route, started again at the
-  beginning of this period, fell from 46,409 markers to 4 by its 25th pass
-  and kept those 4 for over 25 passes more; it was still running at its
-  51st of 64 iterations (13:20) when this period landed, and its ECO
-  rounds, GDS and sign-off are to come (runs/top_strip.rst);
+  73 slew pins, 70,773 cells. Its first detailed route fell from 46,409
+  markers to 4 by its 25th pass, kept those 4 (one spot in the spine under
+  lane 2, at 75% cell area) to its 51st, and was stopped by the end of that
+  period. Routed again for 14 passes (1 h 52 min, 46 markers), it gives
+  setup -69.8 ps at SS, hold -10.0 ps at FF and 2,587 pins over 290 ps on
+  its wires. The first ECO round (802 slew and 323 hold buffers, 17 split
+  gates, 586 cells spread at the markers) was routing the whole top again
+  at landing, with 23,498 markers after its fourth pass against 2,860 in
+  the first route, a slower convergence whose cause is not yet known. The
+  second round, GDS and sign-off are to come (runs/top_strip.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
-- DRC at the top: 68 markers of M4.S.2 in build/top_v3, all inside the kit's
-  fakeram7_256x256 abstract, listed as a `tool:` row on signoff/pending with
-  `make macro-spacing` in its place;
-- the builder's views with both clock-to-output arcs, checked only on a
-  placed top (`make views-lib` still fails there on `scan_en` and
-  `test_mode` behind a top without a clock tree);
+- DRC at the top: 68 markers of M4.S.2 in build/top_v3 and 100 in
+  build/bvh_builder, all inside the kit's fakeram7_256x256 abstract, listed
+  as a `tool:` row on signoff/pending with `make macro-spacing` in its
+  place; tried again with signoff 1.6d on build/bvh_builder's GDS this
+  period, with the same 100 markers;
+- the builder's views of the top to be signed off. Written by the current
+  script from build/bvh_builder's final wires, they pass `make views-lib`
+  at SS, TT and FF within 5 ps of flat timing (runs/lane_views.rst);
 - the lane's cell count, 56% over the plan's estimate after synthesis and
   72% routed, and the top's, about three times its first estimate; both
   are under the sign-off size bar;
@@ -153,7 +162,8 @@ ECO rounds (about 35 and 22 minutes), and its sign-off 30 minutes with four
 jobs. The top's placement takes about 3 minutes, its tree stage 6 and its
 global route with repair 31 minutes at six to eight threads. Its detailed
 route took 99 minutes for 13 passes on 12 threads (17.7 GB) on
-build/bvh_builder and over four hours on build/top_p3, and one ECO round,
+build/bvh_builder, over four hours to its 51st pass on build/top_p3 and
+1 h 52 min for 14 passes (18.5 GB) there when routed again, and one ECO round,
 which routes the whole top again, 101 minutes with 24.2 GB (the ECO is now
 two such rounds); fill, the final
 database and the GDS took 20 minutes more, and its full sign-off 2 hours 36
@@ -161,7 +171,7 @@ minutes with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
-`make ci` on a clean clone of commit 65072f9 passed all 21 of its steps in
+`make ci` on a clean clone of commit 2cbbb4a passed all 21 of its steps in
 about 15 minutes with three threads for the flow and three jobs for
-sign-off, beside build/top_p3's detailed route; the commits after it change
-README only.
+sign-off, beside build/top_p3's first ECO round; the commits after it
+change documents and records only.
