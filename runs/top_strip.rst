@@ -257,3 +257,22 @@ drivers before the swaps, and 337 behind 17 drivers after three rounds of
 faster flavours, those 17 to be split. The round swapped 137 drivers,
 padded 586 cells at the 46 markers, added 1,142 cells and routed all
 64,599 nets again.
+
+The round's whole route did not converge as the first route had. Its
+markers after each pass, against the first route's::
+
+   first route     46409  13801  11612   2860   1663
+   ECO round 1     67559  34241  32090  23498  21974
+
+Its passes took 28, 29, 17, 30 and 36 minutes on 12 threads, with a peak
+of 24.7 GB, so the remaining nine would not have ended within the period.
+The run was stopped in its sixth pass, before it wrote a database. The
+round's setting that build/bvh_builder's ECO lacked is the slew repair to
+290 ps instead of the Liberty limit of 320 ps: it inserted 802 buffers in
+1,230 nets and resized 212 cells, against 427 buffers there, beside 323
+hold buffers. The router writes no report of the ECO's passes, so where
+the markers lie is not known. A trial of the same round with slew repaired
+to 320 ps and a marker report for each pass (build/dev_r1_320, scripts of
+5cd3587 with the report switch added) was started at the end of the
+period. Its repair added 784 cells and touched 4,703 nets, against 1,142
+and 5,966; its route's log and reports are to be read in the next period.

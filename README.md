@@ -38,8 +38,11 @@ and hold -7.7 ps at FF. Its first detailed route kept 4 markers at one spot
 under lane 2 from its 25th pass to its 51st; routes whose wires the next
 ECO round replaces now end after 14 passes, and each round spreads the
 cells at its input route's markers (5cd3587). The route of 14 passes ended
-with 46 markers, setup -69.8 ps at SS and hold -10.0 ps at FF on its wires,
-and the first of the ECO's two rounds was running when this period landed.
+with 46 markers, setup -69.8 ps at SS and hold -10.0 ps at FF on its wires.
+The first of the ECO's two rounds then routed the whole top again far more
+slowly (21,974 markers after five passes against 1,663) and was stopped;
+a trial with slew repaired to the Liberty limit instead of 290 ps was
+running when this period landed.
 Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
@@ -103,10 +106,14 @@ Open:
   period. Routed again for 14 passes (1 h 52 min, 46 markers), it gives
   setup -69.8 ps at SS, hold -10.0 ps at FF and 2,587 pins over 290 ps on
   its wires. The first ECO round (802 slew and 323 hold buffers, 17 split
-  gates, 586 cells spread at the markers) was routing the whole top again
-  at landing, with 23,498 markers after its fourth pass against 2,860 in
-  the first route, a slower convergence whose cause is not yet known. The
-  second round, GDS and sign-off are to come (runs/top_strip.rst);
+  gates, 586 cells spread at the markers) routed the whole top again with
+  21,974 markers after five passes against 1,663 in the first route, at
+  about 30 minutes a pass, and was stopped in its sixth pass, since it
+  could not end within the period. Its cause is not yet known; the round's
+  one setting new to a top is the slew repair to 290 ps. A trial with 320 ps
+  and a marker report per pass (build/dev_r1_320, 784 cells added) was
+  running at landing. The second round, GDS and sign-off are to come
+  (runs/top_strip.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
