@@ -286,7 +286,11 @@ shows it closed, or what is still open.
      - runs/top_routed.rst (``make drc-map`` on the first pass,
        runs/reports/top_drt_pass0_markers.txt). build/top_p3's route
        (runs/top_strip.rst) had 46,409 markers after its first pass and 4
-       left from its 25th pass on, more than four hours in; still open
+       left from its 25th pass on, more than four hours in, all at one
+       spot in the spine under lane 2; routed again for 14 passes it ended
+       with 46 markers in 1 h 52 min. The ECO's first round, routing the
+       whole top again, kept 21,974 markers after five passes and was
+       stopped; still open
    * - C9
      - 39,348 cells after synthesis and 70,633 at global route against an
        estimate of about 15,000.
