@@ -276,3 +276,17 @@ to 320 ps and a marker report for each pass (build/dev_r1_320, scripts of
 5cd3587 with the report switch added) was started at the end of the
 period. Its repair added 784 cells and touched 4,703 nets, against 1,142
 and 5,966; its route's log and reports are to be read in the next period.
+
+A copy of the 290 ps round with the router left out wrote its placement,
+which was compared with the first route's (build/dev_r1_320/newcells_290.txt)::
+
+   added 1142 moved 1823 removed 0
+   added by name [('wire', 697), ('hold', 323), ('load_slew', 105), ...]
+   pass-0 markers 39076 bins 1177 hot bins (>=40) 347 markers in hot 28330
+   added cells in hot bins 591 of 1142
+   added cells in the spine (y < 60.48) 974
+
+974 of the 1,142 added cells stand in the spine, and 591 in the 5.4 um
+bins that held 40 or more of the first route's first-pass markers (347 of
+1,177 bins, with 28,330 of its 39,076 listed markers). The repair's wire
+buffers thus land where the router was already short of room.
