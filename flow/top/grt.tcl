@@ -80,8 +80,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
+# Setup is repaired to TOP_GRT_SETUP_MARGIN and slew to TOP_GRT_SLEW_MARGIN percent inside the limit: the
+# routed wires took setup at SS from +0.2 ps here to -104.0 ps on build/bvh_builder and from +0.6 ps to
+# -69.8 ps on build/top_p3, and slew from 73 pins here to 2,587 pins over 290 ps on build/top_p3. The ECO
+# then added over 1,100 cells, 974 of them in the spine, and its whole route did not converge, while the
+# first route, which takes the cells of this stage, did. So the repair that the wires will need is done
+# here, where the placer and the first route absorb it.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_GRT_REPAIR_TNS) -max_passes $::env(TOP_GRT_MAX_PASSES)
+repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns $::env(TOP_GRT_REPAIR_TNS) -max_passes $::env(TOP_GRT_MAX_PASSES)
 
 # Hold is left to a later pass while the routed clock runs about 100 ps later than the tree's estimate,
 # with 3,123 endpoints short by up to 157 ps at FF. Repairing them here had not finished after 35 minutes.
@@ -101,7 +107,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_in
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_GRT_REPAIR_TNS) -max_passes $::env(TOP_GRT_MAX_PASSES) \
+repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns $::env(TOP_GRT_REPAIR_TNS) -max_passes $::env(TOP_GRT_MAX_PASSES) \
   -skip_buffer_removal
 if {$::env(TOP_GRT_HOLD_REPAIR)} {
   unset_dont_use [get_lib_cells */HB*]
