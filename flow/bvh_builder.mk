@@ -93,9 +93,11 @@ top_cts_settings = TOP_CTS_BUFFER=BUFx12_ASAP7_75t_L TOP_CTS_DELAY_BUFFER=BUFx2_
   TOP_SETUP_MARGIN=10 TOP_HOLD_MARGIN=10 TOP_REPAIR_TNS=20
 # setup and slew are repaired with margins for the routed wires (flow/top/grt.tcl says why); build/top_p3
 # had neither (TOP_GRT_SETUP_MARGIN=0 TOP_GRT_SLEW_MARGIN=0). On the lane's routed wires, slew at the pins
-# that went over the limit was a median 1.18 times its global-route estimate, so slew keeps 20%.
+# that went over the limit was a median 1.18 times its global-route estimate, but with 20% kept here the
+# first repair_design had not finished after 35 minutes on one thread (against a few minutes with none),
+# so slew keeps the lane's 10%.
 TOP_GRT_SETUP_MARGIN ?= 40
-TOP_GRT_SLEW_MARGIN ?= 20
+TOP_GRT_SLEW_MARGIN ?= 10
 top_grt_settings = TOP_LAYER_ADJUSTMENT=0.1 TOP_GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) TOP_GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
   TOP_GRT_REPAIR_TNS=10 TOP_GRT_MAX_PASSES=5 TOP_GRT_HOLD_REPAIR=1 TOP_GRT_HOLD_MARGIN=5
 TOP_TREE_ENV = $(TOP_ENV) TOP_LANE_LIB_SLOW=$(TOP_TREE_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_TREE_LANE_LIB_FAST)
