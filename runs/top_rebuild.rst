@@ -1,0 +1,90 @@
+Rebuild on an empty build folder and margins at global route
+=============================================================
+
+The working period of 2026-12-23 started on a new machine whose cache held
+no earlier result, so both levels were rebuilt from the committed files.
+
+The lane rebuilt
+----------------
+
+``make THREADS=8 lane-views lane-gds lane-views-final`` on the scripts of
+a6e8f42 took 117 minutes from synthesis to the final views (detailed route
+34 minutes at 19.9 GB, the ECO's two rounds 20 and 23 minutes at up to
+23.4 GB). Its first ECO round stopped once with DRT-1231 at
+``u_loader/pending_box[190]_reg/SI``, the pin that stopped build/lane_v2's
+first round, and passed on its second try. The final report gives the
+lane's earlier figures exactly::
+
+   setup WNS (slow)               11.1 ps
+   hold WNS (fast)                10.0 ps
+   cells (no fill, taps)         43117
+   utilisation                    54.2 %
+
+Its sign-off (``signoff run signoff/bvh_lane.toml -j 4``, 29 minutes beside
+the top's global route) gives SIGNOFF PASS bvh_lane with 29 checks passed,
+setup +9.9 ps and hold +10.0 ps, as before (runs/reports/lane_signoff_rebuild.txt)::
+
+   SIGNOFF PASS bvh_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top to its tree stage
+-------------------------
+
+Synthesis gave 43,384 cells. Placement took 6 minutes on four threads
+(+3.1 ps at SS), and the tree stage gave the figures of build/top_p3
+exactly: -62.5 ps of setup at SS, -1.7 ps of hold at FF and 68,357 cells.
+
+Global route against the routed wires
+-------------------------------------
+
+From global route to its routed wires build/top_p3 lost 70 ps of setup at
+SS (+0.6 to -69.8 ps), and build/bvh_builder 104 ps (+0.2 to -104.0 ps).
+Slew went from 73 pins over the limit to 2,587 pins over 290 ps on
+build/top_p3. The ECO then had to add over 1,100 cells, 974 of them in the
+spine, ahead of a whole route that did not converge (top_strip.rst).
+
+A probe on the rebuilt lane (scripts/rc_probe, outputs in build/dev_rc,
+slow corner only) compared the global route's estimate on its saved guides
+with the extracted wires of its detailed route, net by net (39,794 signal
+nets). The ratios of extracted to estimated, as medians:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed length
+     - nets
+     - total capacitance
+     - wire delay
+   * - under 10 um
+     - 30,249
+     - 0.88
+     - 0.75
+   * - 10 to 50 um
+     - 5,237
+     - 1.04
+     - 1.13
+   * - 50 to 150 um
+     - 4,077
+     - 1.06
+     - 1.17
+   * - over 150 um
+     - 231
+     - 1.08
+     - 1.20
+
+The lane's own setup was better on its wires than estimated (-12.0 ps
+against -16.6 ps before its ECO), and its register clock arrivals fell from
+466.1 to 412.6 ps on the mean. Slew at the 24 pins over the limit on its
+wires was a median 1.18 times the estimate. So long nets, which the top has
+many more of than the lane, come out slower on their wires than at global
+route, and an estimated clock that runs later than the routed one moves
+the top's registers against the lanes' fixed models. Neither was measured
+on the top itself. A uniform scale of the layers' resistance and
+capacitance by 1.08 matched the long nets but made the lane 17 ps too
+pessimistic on the median endpoint, so the estimate was left as it is.
+
+The top's global route now repairs setup to 40 ps and slew to 10% inside
+the limit (``TOP_GRT_SETUP_MARGIN``, ``TOP_GRT_SLEW_MARGIN``), so that the
+buffers that the wires will need are placed before the first route. A slew
+margin of 20%, which the ratio of 1.18 would suggest, left the stage's
+first repair_design running for 35 minutes on one thread without an end,
+and was stopped.
