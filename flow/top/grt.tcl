@@ -72,10 +72,16 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 20 -dig
 report_check_types -max_slew -max_capacitance -violators > $reports/grt_electrical_pre_repair.txt
 summary $reports/grt_summary_pre_repair.txt
 
+# The slew margin is set as a tighter design limit, which leaves the lanes' own 80 ps input limits as they
+# are. On global-route parasitics each repeater that repair_design adds routes the dirty nets again
+# (FastRoute under ensureWireParasitic), so the margin's extra nets cost far more than at placement.
+set slew_limit [expr {320.0 * (100 - $::env(TOP_GRT_SLEW_MARGIN)) / 100}]
+set_max_transition $slew_limit [current_design]
+
 # Repair on the routed parasitics, then legalise and route the changed nets incrementally, once after
 # the electrical repair and once after the timing repair. The runs' own nets are timed as signals but
 # keep their do-not-touch mark from placement.
-repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN)
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
@@ -106,7 +112,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_in
 # keeps every buffer: its buffer removal had left a BUFx3 driving 114 um with 464 ps of slew (build/dev_p3).
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN)
+repair_design
 repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns $::env(TOP_GRT_REPAIR_TNS) -max_passes $::env(TOP_GRT_MAX_PASSES) \
   -skip_buffer_removal
 if {$::env(TOP_GRT_HOLD_REPAIR)} {
@@ -116,6 +122,9 @@ if {$::env(TOP_GRT_HOLD_REPAIR)} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+
+# slew is reported against the Liberty limit
+set_max_transition 320 [current_design]
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
