@@ -484,3 +484,25 @@ The records beside this table give the cause and fix of each.
      - 69,712
      - not recorded
      - top_routed.rst
+   * - the lane rebuilt again on an empty build folder, scripts ``a6e8f42`` (``build/bvh_lane``), and its sign-off
+     - ``bvh_lane``
+     - final database and GDS; SIGNOFF PASS bvh_lane, 29 checks
+     - +9.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 43,117
+     - 5,099 um²
+     - top_rebuild.rst
+   * - the top rebuilt on that lane with build/top_p3's global-route settings (``build/top_a``, scripts of ``5ef794c`` with ``TOP_GRT_SETUP_MARGIN=0 TOP_GRT_SLEW_MARGIN=0``)
+     - ``bvh_builder``
+     - global route
+     - +0.6
+     - 0
+     - -7.7
+     - 0
+     - not routed
+     - 70,773
+     - not recorded
+     - top_rebuild.rst

@@ -23,6 +23,11 @@ That run predates the change of the lanes' reset in the top's RTL (338b95c),
 through whose bench the lane is tested, so the top's sign-off finds it
 stale (levels). The lane's sign-off run again on the current RTL gives
 SIGNOFF PASS bvh_lane, 29 checks passed (runs/reports/lane_signoff_338b95c.txt).
+The working period of 2026-12-23 began on a new machine with an empty cache:
+the lane rebuilt from the committed files of a6e8f42 gives the same figures
+and SIGNOFF PASS bvh_lane again (runs/reports/lane_signoff_rebuild.txt,
+runs/top_rebuild.rst), and the top rebuilt on it reaches the tree stage
+and global route with build/top_p3's figures exactly.
 The top is not signed off. build/bvh_builder (current RTL up to 78ad57a,
 planned clock tree, runs across the lane row; scripts of 24f7978 to global
 route and of ca8eacd for the ECO) is routed, through its ECO, to GDS with no
@@ -162,12 +167,14 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `python3 model/make_cases.py --check` | the generated cases match their generator |
 
 Results go to `build/`, which is not kept in the repository. On this
-period's machine (15 cores, 48 GB) the lane took about 110 minutes from
-synthesis to its final views at eight threads, not counting a restart after
-a memory kill, most of it in detailed routing (32 minutes, 20 GB) and two
-ECO rounds (about 35 and 22 minutes), and its sign-off 30 minutes with four
-jobs. The top's placement takes about 3 minutes, its tree stage 6 and its
-global route with repair 31 minutes at six to eight threads. Its detailed
+period's machine (15 cores, 48 GB) the lane took 117 minutes from
+synthesis to its final views at eight threads (build/bvh_lane, rebuilt on
+2026-12-23), most of it in detailed routing (34 minutes, 20 GB) and two
+ECO rounds (20 and 23 minutes, one retry after DRT-1231 included), and its
+sign-off 29 minutes with four jobs. The top's placement takes about 6
+minutes, its tree stage 6 and its global route with repair 31 to 43
+minutes; with a slew margin there, well over an hour, since every repeater
+on global-route parasitics routes its nets again. Its detailed
 route took 99 minutes for 13 passes on 12 threads (17.7 GB) on
 build/bvh_builder, over four hours to its 51st pass on build/top_p3 and
 1 h 52 min for 14 passes (18.5 GB) there when routed again, and one ECO round,
