@@ -506,3 +506,14 @@ The records beside this table give the cause and fix of each.
      - 70,773
      - not recorded
      - top_rebuild.rst
+   * - the same with setup repaired to 40 ps and slew to 288 ps at global route (``build/bvh_builder``, scripts of ``fd6934d``)
+     - ``bvh_builder``
+     - global route
+     - +39.6
+     - 0
+     - -0.3
+     - 0
+     - not routed
+     - 71,556
+     - not recorded
+     - top_rebuild.rst

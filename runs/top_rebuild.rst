@@ -88,3 +88,45 @@ buffers that the wires will need are placed before the first route. A slew
 margin of 20%, which the ratio of 1.18 would suggest, left the stage's
 first repair_design running for 35 minutes on one thread without an end,
 and was stopped.
+
+The slow part of a margin is the repair on global-route parasitics. A stack
+of the stalled session (gdb) showed repair_design inside
+``RepairDesign::makeRepeater``, ``Resizer::resizeToTargetSlew`` and
+``EstimateParasitics::ensureWireParasitic``, which calls
+``GlobalRouter::updateDirtyRoutes`` and FastRoute for each repeater. The
+margin is now set as a design limit of 288 ps (``set_max_transition``)
+ahead of the repairs and put back to 320 ps before the stage's reports,
+which leaves the lanes' own input limits as they are (fd6934d). With it the
+stage took 52 minutes on three threads, most of it on one.
+
+Both global routes start from the same tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build/top_a (no margins, as build/top_p3)
+     - build/bvh_builder (40 ps, 288 ps)
+   * - setup WNS at SS
+     - +0.6 ps
+     - +39.6 ps
+   * - hold WNS at FF
+     - -7.7 ps
+     - -0.3 ps
+   * - slew buffers of the first repair
+     - 1,264 in 1,031 nets
+     - 1,913 in 1,350 nets
+   * - pins over their limit
+     - 73
+     - 84 (lane inputs at their 40 ps FF limit among them)
+   * - overflow
+     - 0
+     - 0
+   * - cells
+     - 70,773
+     - 71,556
+   * - stage time
+     - 43 min, three threads
+     - 52 min, three threads
+
+The margins cost 783 cells, about 1% of the top.
