@@ -46,8 +46,15 @@ cells at its input route's markers (5cd3587). The route of 14 passes ended
 with 46 markers, setup -69.8 ps at SS and hold -10.0 ps at FF on its wires.
 The first of the ECO's two rounds then routed the whole top again far more
 slowly (21,974 markers after five passes against 1,663) and was stopped;
-a trial with slew repaired to the Liberty limit instead of 290 ps was
-running when this period landed.
+a trial of that round with slew repaired to 320 ps was lost with its
+machine before it was read. On the rebuilt lane, build/top_a repeats
+build/top_p3 exactly up to its route of 14 passes (46 markers, 2 h 4 min).
+The top's global route now keeps 40 ps of setup and 10% of slew in hand
+for the routed wires (build/bvh_builder: +39.6 ps at SS, -0.3 ps at FF,
+783 cells more, no overflow), and the ECO can be a single round without
+clock splits (`TOP_ECO_ROUNDS=1`). build/bvh_builder's detailed route was
+started in the period's sixth hour and was still running at landing
+(runs/top_rebuild.rst).
 Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
@@ -115,10 +122,14 @@ Open:
   21,974 markers after five passes against 1,663 in the first route, at
   about 30 minutes a pass, and was stopped in its sixth pass, since it
   could not end within the period. Its cause is not yet known; the round's
-  one setting new to a top is the slew repair to 290 ps. A trial with 320 ps
-  and a marker report per pass (build/dev_r1_320, 784 cells added) was
-  running at landing. The second round, GDS and sign-off are to come
+  one setting new to a top is the slew repair to 290 ps, whose buffers
+  stand mostly in the spine. A trial with 320 ps was lost with its machine
   (runs/top_strip.rst);
+- the top with margins at global route (build/bvh_builder, scripts of
+  fd6934d): +39.6 ps at SS, -0.3 ps at FF, 71,556 cells, no overflow. Its
+  detailed route, the single ECO round, GDS and sign-off are to come. Its
+  figures on routed wires will show whether the margins cover what the
+  wires cost, and so how many cells the ECO still adds (runs/top_rebuild.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
@@ -160,6 +171,7 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
 | `make power-up`, `make power-up-bad` | the bench's power-up run with random, all-zeros and all-ones power-up state, checking every lane's reset at each clock edge with `rst_n` low, and the old lane reset register, which it must reject |
 | `make TOP_STRIP_GROUP=0 ... top-place`, `make TOP_ECO_ROUTE_ALL=0 TOP_ECO2_ROUTE_ALL=0 ... top-eco` | placement without the north-west strip group, and the ECO's two rounds with an incremental route of the touched nets only |
+| `make TOP_ECO_ROUNDS=1 ... top-eco`, `make TOP_GRT_SETUP_MARGIN=0 TOP_GRT_SLEW_MARGIN=0 ... top-grt` | the ECO as a single round without clock splits, and the global route without margins for the routed wires (build/top_p3's settings) |
 | `make views-lef`, `make views-lib`, `make views-gds`, `make views-lane-lib` | the builder's and the lane's views read as a user reads them, against the routed builds |
 | `make cell-breakdown`, `make drc-map` | the top's cells by class, and a detailed-route pass's markers by rule and layer over the macros |
 | `make handoff` | the hand-off views of both levels gathered in build/handoff, each checked to be of its kind, with a manifest of sizes, sha256 and commit |
