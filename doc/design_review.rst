@@ -261,8 +261,12 @@ shows it closed, or what is still open.
        wires without splits, both with typical loaded and slew repaired to
        290 ps. The second round's incremental route stopped in its third
        pass with DRT-1231 at a scan input on build/bvh_builder, so it
-       routes the whole top again too. Still open: the two rounds have not
-       run on a top
+       routes the whole top again too. The global route now keeps 40 ps of
+       setup and 10% of slew for the wires, so that the ECO adds fewer
+       cells, and the ECO can be one round without clock splits
+       (runs/top_rebuild.rst, which also gives the router's condition for
+       DRT-1231 as read in its source). Still open: no ECO has run to the
+       end on a top of the current RTL
    * - C7
      - 68 markers of M4.S.2 in the top's DRC.
      - low

@@ -130,3 +130,26 @@ Both global routes start from the same tree stage:
      - 52 min, three threads
 
 The margins cost 783 cells, about 1% of the top.
+
+DRT-1231 in the router's source
+-------------------------------
+
+The incremental ECO routes stopped six times with DRT-1231, always at the
+SE or SI pin of an SDFHx1 flop on a net that the ECO had kept
+(top_routed.rst), and the lane's rebuild stopped once so as well. The
+detailed router's source (OpenROAD, ``FlexDRWorker::initNet_term_helper``)
+raises it when a worker takes in a pin and none of the pin's access points
+lies inside the worker's box. In an incremental run the first pass skips
+nets that have wires, so kept nets enter workers only in the second and
+third passes, which is where every stop came. A kept net takes a pin into
+a worker where one of its vias lies on a pin shape of the same net. In the
+session that routed a net, a via counts as a pin connection only at an
+access point, but a database read back marks any via that overlaps a pin
+shape of its net as connected. In the kit's LEF the SE pin of SDFHx1 is an
+M2 strip about 1 um long on a track, and the scan-enable and scan-chain
+nets pass along such strips. That reading explains why the pin changed
+from try to try and why clearing the nets beside the named pin did not
+help. It was read in the source and not checked on the stopped nets'
+vias. The ECO routes the whole top again instead, and the cure it points
+to (routing again every kept net that touches an M2 pin strip, about one
+net a scan flop) has not been tried.
