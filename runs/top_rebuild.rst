@@ -153,3 +153,53 @@ help. It was read in the source and not checked on the stopped nets'
 vias. The ECO routes the whole top again instead, and the cure it points
 to (routing again every kept net that touches an M2 pin strip, about one
 net a scan flop) has not been tried.
+
+build/top_a's wires against its global route
+--------------------------------------------
+
+A probe on build/top_a (scripts/wire_probe, outputs in build/dev_topwires,
+slow corner alone unless named) timed the same database on its global-route
+estimate and on the extracted wires of its route of 14 passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - global route
+     - routed wires
+   * - setup WNS, TNS
+     - +0.7 ps, 0
+     - -70.0 ps, -802.5 ps (36 endpoints)
+   * - pins over their slew limit
+     - 9
+     - 1,245 (17 lane inputs)
+   * - pins over 290 ps
+     - 820
+     - 2,389
+   * - register clock arrival, min, mean, max
+     - 757.3, 859.1, 940.1 ps
+     - 705.7, 825.5, 915.9 ps
+   * - hold at FF, WNS and TNS
+     - -7.7 ps, -14.2 ps
+     - -10.0 ps, -133.4 ps
+
+The routed wires are 4 to 6% shorter than the global route's, but carry
+about a quarter more capacitance per micron where routing is dense (ratio
+1.32 in the channels between lanes and on nets mostly on M6, 1.15 in the
+spine, 1.02 in the strip). Of the worst 30 endpoints' 65 ps of lost slack,
+55 ps is data path. The worst path crosses the lane row twice, and its runs'
+eight stages are 98 ps slower together; over all 841 runs the delay rose by
+a median of 39.6 ps (212 to 253 ps). The rest is the clock: lone trunk nets
+on M4 and M5 extract at 0.07 to 0.11 fF/um against an estimate of 0.19, so
+on u_centre's paths the capture branch comes 45 ps earlier and the launch
+branch about 20 ps earlier (-24 ps of slack).
+
+The 1,244 slew pins lie on 411 nets of a median 96 um with 2 loads, driven
+by SDFHx1 registers (184 nets), small logic cells (about 170) and hold
+buffers (41), 975 of the pins in the spine. Their routed slew is a median
+1.23 times the estimate. 1,150 of them stood between 250 and 320 ps at
+global route, so a slew margin of 10% does not hold them, and a margin of
+40 ps does not cover the paths that cross the lane row twice. The
+estimate's capacitance for the channels and M6, and for the clock trunk,
+is the cause to correct next. Not measured: net resistance, the fast and
+typical corners by endpoint, and coupling inside the lanes' abstracts.
