@@ -517,3 +517,14 @@ The records beside this table give the cause and fix of each.
      - 71,556
      - not recorded
      - top_rebuild.rst
+   * - build/top_a's detailed route of 14 passes (scripts of ``5ef794c``)
+     - ``bvh_builder``
+     - detailed route
+     - -70.0
+     - -802.5
+     - -10.0
+     - 0
+     - 46 router markers
+     - 70,773
+     - not recorded
+     - top_rebuild.rst

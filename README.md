@@ -129,7 +129,13 @@ Open:
   fd6934d): +39.6 ps at SS, -0.3 ps at FF, 71,556 cells, no overflow. Its
   detailed route, the single ECO round, GDS and sign-off are to come. Its
   figures on routed wires will show whether the margins cover what the
-  wires cost, and so how many cells the ECO still adds (runs/top_rebuild.rst);
+  wires cost, and so how many cells the ECO still adds. A probe of
+  build/top_a's routed wires against its global route found about a
+  quarter more capacitance per micron in dense routing (runs 40 ps slower
+  each, slew pins at 1.23 times their estimate) and lone clock trunks
+  lighter than estimated, so a 10% slew margin and 40 ps of setup are
+  likely short for paths that cross the lane row twice; the estimate's
+  wire capacitance is the next thing to correct (runs/top_rebuild.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
