@@ -203,7 +203,8 @@ minutes with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
-`make ci` on a clean clone of commit 2cbbb4a passed all 21 of its steps in
-about 15 minutes with three threads for the flow and three jobs for
-sign-off, beside build/top_p3's first ECO round; the commits after it
-change documents and records only.
+`make ci` on a clean clone of commit 801b197 passed all 21 of its steps in
+about 25 minutes with two threads for the flow and two jobs for sign-off,
+beside build/top_a's detailed route; the commits after it change the top's
+global route (flow/top/grt.tcl, which CI does not reach), probe scripts,
+documents and records.
