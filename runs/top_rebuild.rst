@@ -203,3 +203,99 @@ global route, so a slew margin of 10% does not hold them, and a margin of
 estimate's capacitance for the channels and M6, and for the clock trunk,
 is the cause to correct next. Not measured: net resistance, the fast and
 typical corners by endpoint, and coupling inside the lanes' abstracts.
+
+build/bvh_builder routed: what the margins bought
+-------------------------------------------------
+
+The working period of 2026-12-24 started build/bvh_builder's detailed route
+in its first minute (``make THREADS=12 -o build/bvh_builder/5_1_grt.odb
+top-route``, scripts of fd6934d): 14 passes, 10 markers at the end (5 on
+M2 end-of-line and spacing rules, 4 M3 spacing, 1 M2 short), 6,416 s
+(1 h 47 min) and 18.7 GB at 12 threads. Markers after each pass, against
+build/top_a's route of the same length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - markers after passes 0 to 14
+   * - build/bvh_builder (40 ps, 10%)
+     - 47,445 / 13,808 / 12,014 / 2,938 / 1,761 / 1,351 / 941 / 743 / 668 / 597 / 249 / 123 / 109 / 30 / 10
+   * - build/top_a (no margins)
+     - 46,409 / 13,801 / 11,612 / 2,860 / 1,663 / 1,200 / 797 / 651 / 471 / 424 / 295 / 172 / 147 / 51 / 46
+
+The wire probe (scripts/wire_probe, now given the build and its output
+folder as PROBE_BUILD and PROBE_DIR) timed build/bvh_builder at SS alone on
+its global route's estimate and on its routed wires, extracted by the ECO's
+first step (outputs in build/dev_bbwires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, slow corner alone
+     - global route
+     - routed wires
+   * - setup WNS, TNS
+     - +5.8 ps, 0
+     - -19.1 ps, -114.2 ps
+   * - pins over the slew limit
+     - 11
+     - 457
+   * - register clock arrival, min, mean, max
+     - 761.3, 858.1, 939.5 ps
+     - 709.9, 829.0, 924.0 ps
+
+The margins took the routed top from -70.0 ps (build/top_a) to -19.1 ps,
+and its slew pins from 1,245 to 457, for 783 cells more at global route.
+The route itself was no slower and ended with fewer markers.
+
+The global-route stage reports +39.6 ps for the same database, the probe
++5.8 ps. The worst endpoints at SS alone are output ports (out_data[509],
++5.8 ps; +23.4 ps on the routed wires). The port budgets are set with
+signoff's ``at_mean_arrival``, which takes as reference pin the register
+clock pin nearest the mean arrival at every loaded corner: in the stage's
+session with SS and FF loaded that is another pin than with SS alone, so
+the stage timed the output budgets about 34 ps easier than a session of
+one corner does, as sign-off's are. The stage's repair therefore left the
+output paths about 34 ps short of its margin. Not yet changed.
+
+Wire capacitance by layer at global route
+-----------------------------------------
+
+``TOP_GRT_WIRE_CAP`` (flow/top/grt.tcl) now scales the platform's wire
+capacitance of each layer at global route, as layer and factor pairs; the
+default, ``none``, keeps the platform's values, with which every build
+named here was made. The factors are build/top_a's medians of routed to
+estimated capacitance for signal nets that run mostly on one layer:
+M2 1.04, M3 1.08, M4 1.14, M5 1.10, M6 1.32, M7 1.11. They reach the clock
+nets too, which the estimate already makes heavier than routed.
+
+Fitted on build/top_a, the scaled estimate of its global route gives
+-60.7 ps at SS against -70.0 ps routed (+0.7 ps plain), and 878 slew pins
+against 1,245 (9 plain). Tried on build/bvh_builder, which the factors
+were not fitted on, the scaled estimate gives -0.5 ps against -19.1 ps
+routed (+5.8 ps plain) and 262 slew pins against 457 (11 plain). At the
+30 endpoints worst on the routed wires of build/bvh_builder the estimate
+was a median 61.0 ps optimistic plain (45.3 to 101.7) and 34.8 ps scaled
+(11.8 to 70.7); over all endpoints common to the three reports the scaled
+estimate was a median 13.3 ps pessimistic, the plain one 1.0 ps
+optimistic. The per-layer ratios themselves repeat on build/bvh_builder's
+wires within 0.06 (M2 1.04, M3 1.08, M4 1.14, M5 1.10, M6 1.32, M7 1.17;
+scripts/wire_probe/nets.py), so the capacitance they correct is a steady
+property of the routed top; but they account for less than half of what the
+worst paths lose, and over-repair the median path
+(scripts/wire_probe/endpoints.py). What they leave is in
+the clock (u_centre's capture branch, as on build/top_a) and in weak
+drivers on long nets in the spine: the worst routed path,
+g_rebase[0].u_rebase.u_lane_skid.in_ready_reg to spare_select[1]_reg,
++76.2 ps plain, +20.6 ps scaled and -19.1 ps routed, has an AND2x2 with
+nine loads at 182 ps of slew and an OR3x1 and INVx2 at 130 ps.
+
+A global route of build/bvh_builder's tree stage with the factors, 15 ps of
+setup margin and no slew margin (build/dev_cap, ``make TOP_OUT=build/dev_cap
+THREADS=3 TOP_GRT_SETUP_MARGIN=15 TOP_GRT_SLEW_MARGIN=0
+TOP_GRT_WIRE_CAP="M2 1.04 M3 1.08 M4 1.14 M5 1.10 M6 1.32 M7 1.11"``, beside
+the route) ended at +12.6 ps at SS and +2.5 ps at FF as its stage reports
+them, 93 pins over their limit (lane inputs at their FF limit of 40 ps
+among them), 71,750 cells (194 more than the margins) and no overflow, in
+50 minutes on three threads. It was not routed.

@@ -9,6 +9,25 @@ read_liberty -corner slow $::env(TOP_LANE_LIB_SLOW)
 read_liberty -corner fast $::env(TOP_LANE_LIB_FAST)
 set_platform_rc
 set ::clock_tree_built 1
+
+# Wire capacitance per layer as the routed top extracts it. On build/top_a's 14-pass route, signal nets
+# that run mostly on one layer carried this much more capacitance than the global route's estimate
+# (medians, scripts/wire_probe, runs/top_rebuild.rst): M2 1.04, M3 1.08, M4 1.14, M5 1.10, M6 1.32,
+# M7 1.11. TOP_GRT_WIRE_CAP gives layer and factor in pairs; "none" keeps the platform's values. The
+# factors reach the clock nets too, whose lone trunks extract lighter than the estimate.
+if {$::env(TOP_GRT_WIRE_CAP) ne "none"} {
+  set handle [open $::platform_dir/setRC.tcl]
+  set platform_rc [read $handle]
+  close $handle
+  dict for {layer factor} $::env(TOP_GRT_WIRE_CAP) {
+    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)\\s*\$" $platform_rc -> resistance capacitance]} {
+      error "grt: the platform sets no resistance and capacitance for $layer"
+    }
+    set scaled [expr {$capacitance * $factor}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $scaled
+    puts [format "grt: %s wire capacitance %.5f -> %.5f (x%s)" $layer $capacitance $scaled $factor]
+  }
+}
 read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 

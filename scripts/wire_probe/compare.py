@@ -1,5 +1,6 @@
 import csv, re, statistics as st, sys
-base = 'build/dev_topwires/'
+import os
+base = os.environ.get('PROBE_DIR', 'build/dev_topwires') + '/'
 
 def tsv(path):
     with open(path) as f:

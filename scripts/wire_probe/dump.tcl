@@ -1,5 +1,5 @@
 source scripts/wire_probe/load.tcl
-set dir build/dev_topwires/$mode
+set dir $::probe_dir/$mode
 file mkdir $dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,9 +75,9 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoin
 close $handle
 
 # same start and end pairs on the other parasitics
-if {$mode ne "route" && [file exists build/dev_topwires/pairs.txt]} {
+if {$mode ne "route" && [file exists $::probe_dir/pairs.txt]} {
   set handle [open $dir/pairs.tsv w]
-  set in [open build/dev_topwires/pairs.txt]
+  set in [open $::probe_dir/pairs.txt]
   set count 0
   foreach line [split [read $in] "\n"] {
     if {$line eq ""} continue
@@ -131,8 +131,8 @@ foreach line [split [read $handle] "\n"] {
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} { lappend listed $pin }
 }
 close $handle
-if {[file exists build/dev_topwires/route/slew_320.txt] && $mode ne "route"} {
-  set handle [open build/dev_topwires/route/slew_320.txt]
+if {[file exists $::probe_dir/route/slew_320.txt] && $mode ne "route"} {
+  set handle [open $::probe_dir/route/slew_320.txt]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} { lappend listed $pin }
   }

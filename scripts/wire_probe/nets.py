@@ -1,5 +1,6 @@
 import statistics as st, re
-base = 'build/dev_topwires/'
+import os
+base = os.environ.get('PROBE_DIR', 'build/dev_topwires') + '/'
 def load(mode):
     nets = {}
     with open(base + mode + '/nets.tsv') as f:

@@ -1,5 +1,5 @@
 source scripts/wire_probe/load.tcl
-set dir build/dev_topwires/$mode
+set dir $::probe_dir/$mode
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scene [sta::find_scene slow]

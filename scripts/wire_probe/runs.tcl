@@ -7,7 +7,7 @@ foreach inst [$block getInsts] {
 proc pin_arrival {pin} {
   return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
-set handle [open build/dev_topwires/$mode/runs.txt w]
+set handle [open $::probe_dir/$mode/runs.txt w]
 dict for {index members} $stages {
   foreach member $members {
     lassign $member kind name
