@@ -86,9 +86,11 @@ $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sha
 	  || { tail -20 $(TOP_OUT)/logs/3_place.log; exit 1; }
 
 # settings by stage
+# registers a clock gate copy or leaf buffer drives at most (flow/top/cts.tcl)
+TOP_CTS_GATE_GROUP ?= 32
 top_cts_settings = TOP_CTS_BUFFER=BUFx12_ASAP7_75t_L TOP_CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_L \
   TOP_CTS_CLUSTER_SIZE=16 TOP_CTS_CLUSTER_DIAMETER=20 TOP_CTS_LANE_BUFFER=BUFx16f_ASAP7_75t_L TOP_CTS_LANE_STEP=100 \
-  TOP_CTS_GATE_CELL=ICGx4_ASAP7_75t_R TOP_CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L TOP_CTS_GATE_GROUP=32 TOP_CTS_GATE_REACH=25 TOP_CTS_NDR=root_only \
+  TOP_CTS_GATE_CELL=ICGx4_ASAP7_75t_R TOP_CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L TOP_CTS_GATE_GROUP=$(TOP_CTS_GATE_GROUP) TOP_CTS_GATE_REACH=25 TOP_CTS_NDR=root_only \
   TOP_CTS_RESET_ADVANCE=40 \
   TOP_SETUP_MARGIN=10 TOP_HOLD_MARGIN=10 TOP_REPAIR_TNS=20
 # setup and slew are repaired with margins for the routed wires (flow/top/grt.tcl says why); build/top_p3

@@ -92,9 +92,11 @@ $(TOP_STAMPS)/eco2.sha: $(TOP_OUT)/5_3_eco_1.odb $(top_eco_inputs) FORCE
 # TOP_ECO_ROUNDS = 1 makes the ECO one round with the second round's settings on the first route's wires:
 # no split clock drivers (the split gates of build/bvh_builder's first round clocked their registers 45 ps
 # later once routed, and hold missed by 32.2 ps there), hold repaired to 10 ps, and a whole route to the
-# end. Its stamp is eco.sha, as the first round's.
+# end. Its stamp is eco.sha, as the first round's. On build/bvh_builder its whole route (TOP_ECO_ROUTE_ALL = 1)
+# took 24 minutes a pass as the first route did, but left 20,550 markers after two passes against 13,808,
+# and was stopped; TOP_ECO_ROUTE_ALL = 0 routes only the nets that the repair touches.
 TOP_ECO_ROUNDS ?= 2
-top_eco_single_settings = $(top_eco_settings) ECO_ROUTE_ALL=1 ECO_CLOCK_SPLIT=0 ECO_SPLIT_SUFFIX=_split \
+top_eco_single_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_CLOCK_SPLIT=0 ECO_SPLIT_SUFFIX=_split \
   ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=$(TOP_DRT_FINAL_END_ITERATION) ECO_MARKERS=$(TOP_OUT)/reports/drt_violations.rpt
 
 ifeq ($(TOP_ECO),0)
@@ -103,11 +105,11 @@ $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
 	cp $(TOP_OUT)/5_route.odb $@
 	@echo "eco: none, the routed database taken through (TOP_ECO=0)" | tee $(TOP_OUT)/reports/5_3_eco_summary_before.txt
 else ifeq ($(TOP_ECO_ROUNDS),1)
-$(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(top_eco_inputs) FORCE
+$(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(TOP_ECO_ACCESS) $(top_eco_inputs) FORCE
 	$(call content_stamp,$(top_eco_single_settings) TOP_ECO_ROUNDS=1)
 
 $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
-	$(call top_eco_round,5_route,5_3_eco,$(top_eco_single_settings),/dev/null)
+	$(call top_eco_round,5_route,5_3_eco,$(top_eco_single_settings),$(if $(filter 1,$(TOP_ECO_ROUTE_ALL)),/dev/null,$(TOP_ECO_ACCESS)))
 else
 $(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb $(TOP_ECO_ACCESS) $(top_eco_inputs) FORCE
 	$(call content_stamp,$(top_eco_1_settings))
