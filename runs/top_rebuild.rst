@@ -299,3 +299,34 @@ the route) ended at +12.6 ps at SS and +2.5 ps at FF as its stage reports
 them, 93 pins over their limit (lane inputs at their FF limit of 40 ps
 among them), 71,750 cells (194 more than the margins) and no overflow, in
 50 minutes on three threads. It was not routed.
+
+The single-round ECO on build/bvh_builder, stopped
+-------------------------------------------------
+
+``make THREADS=12 TOP_ECO_ROUNDS=1 TOP_DRT_FINAL_END_ITERATION=25 -o
+build/bvh_builder/5_route.odb top-gds`` ran the single round (9982954) on
+the routed top for the first time. On the extracted wires it began at
+-19.5 ps of setup at SS, -14.8 ps of hold at FF and 1,402 pins over its
+290 ps target. The clock step swapped 143 leaf drivers to a faster flavour
+and listed 23 (22 clock-gate copies in u_centre's pair buffers and the pair
+queues, one leaf buffer) still over 55 ps at TT as SLVT, which this round
+leaves unsplit: 103 register clock pins stay over 60 ps at TT. The repair
+inserted 509 slew buffers (946 pins over 290 ps found), 365 hold buffers
+(512 endpoints) and resized cells for setup, 992 cells in all, and padded
+607 cells at the input route's 10 markers.
+
+The round then routed the whole top again from its guides. Each pass took
+as long as the first route's (24 minutes against 20 to 22 on 12 threads,
+25.0 GB at the peak), but the markers fell more slowly, 55,048 after
+pass 0 and 20,550 after pass 1, against 47,445 and 13,808, with twice as
+many shorts on M2 and M4 (3,039 and 1,579 against 1,225 and 743). At that
+rate the round would not end within the period, as build/top_p3's first
+round did not (21,974 markers after five passes), and it was stopped in
+its third pass (runs/reports/top_eco_route_stopped.txt, both routes'
+markers by rule and layer after passes 0 and 1). The top was taken to GDS and sign-off
+without an ECO (``TOP_ECO=0``) instead, for a sign-off that lists every
+miss of the routed database, its 10 route markers included.
+
+The single round now takes ``TOP_ECO_ROUTE_ALL``: with 0 it routes only the
+nets that the repair touched, and starts from the DRT-1231 pins listed in
+``TOP_ECO_ACCESS``. Not yet run on this build.
