@@ -265,8 +265,12 @@ shows it closed, or what is still open.
        setup and 10% of slew for the wires, so that the ECO adds fewer
        cells, and the ECO can be one round without clock splits
        (runs/top_rebuild.rst, which also gives the router's condition for
-       DRT-1231 as read in its source). Still open: no ECO has run to the
-       end on a top of the current RTL
+       DRT-1231 as read in its source). The single round on build/bvh_builder
+       (2026-12-24) added 992 cells and routed the whole top again at 24
+       minutes a pass with 20,550 markers left after two passes against the
+       first route's 13,808, and was stopped; the round can now route only
+       the nets that it touches (``TOP_ECO_ROUTE_ALL=0``), not yet run.
+       Still open: no ECO has run to the end on a top of the current RTL
    * - C7
      - 68 markers of M4.S.2 in the top's DRC.
      - low
@@ -294,7 +298,10 @@ shows it closed, or what is still open.
        spot in the spine under lane 2; routed again for 14 passes it ended
        with 46 markers in 1 h 52 min. The ECO's first round, routing the
        whole top again, kept 21,974 markers after five passes and was
-       stopped; still open
+       stopped. build/bvh_builder with margins at global route (scripts of
+       fd6934d) routed in 14 passes and 1 h 47 min on 12 threads to 10
+       markers (runs/top_rebuild.rst), within the goal of two and a half
+       hours; the ECO's route is still open
    * - C9
      - 39,348 cells after synthesis and 70,633 at global route against an
        estimate of about 15,000.
@@ -345,7 +352,11 @@ shows it closed, or what is still open.
      - ``make cell-breakdown`` on build/bvh_builder at global route
        (runs/reports/top_cell_breakdown_grt.txt): 14,885 flops, 28,286 logic
        cells, 4,720 hold buffers, 1,999 hold buffers on scan paths, 12,580
-       repair buffers, 2,966 run cells
+       repair buffers, 2,966 run cells; on the routed build/bvh_builder of
+       2026-12-24 (5_route.odb, 71,556 cells): 14,885 flops, 28,310 logic
+       cells, 5,139 hold buffers, 1,894 on scan paths, 15,540 repair
+       buffers, 1,232 scan-only buffers, 3,314 run cells
+       (runs/reports/top_cell_breakdown_route.txt)
    * - C13
      - Each lane's reset register only sampled the main synchronised
        reset, so at power-up every lane ran for the first clock edge out of
@@ -362,7 +373,9 @@ shows it closed, or what is still open.
        registers are off the scan chains.
      - ``make power-up`` (random, all-zeros and all-ones power-up state,
        12 of 12) and ``power-up-bad``; sign-off's gate-level runs on
-       build/top_p3's synthesised netlist, 12 of 12
+       build/top_p3's synthesised netlist, 12 of 12, and on the synthesised
+       and final netlists of the routed build/bvh_builder of 2026-12-24, 24
+       of 24 (runs/reports/top_signoff_noeco.txt)
    * - C14
      - On build/bvh_builder's routed wires the worst setup paths ran from
        a register in the north-west strip through logic in the spine and

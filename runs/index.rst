@@ -528,3 +528,58 @@ The records beside this table give the cause and fix of each.
      - 70,773
      - not recorded
      - top_rebuild.rst
+   * - build/bvh_builder's detailed route of 14 passes (scripts of ``fd6934d``, 40 ps and 10% kept at global route)
+     - ``bvh_builder``
+     - detailed route
+     - -19.1
+     - -114.2
+     - -14.9
+     - 0
+     - 10 router markers
+     - 71,556
+     - 12,205 um²
+     - top_rebuild.rst
+   * - build/bvh_builder's single-round ECO with its whole route (scripts of ``25f18e3``, ``TOP_ECO_ROUNDS=1``)
+     - ``bvh_builder``
+     - ECO detailed route, stopped in its third pass
+     - -19.5 before
+     - -58.2 before
+     - -14.8 before
+     - 0
+     - 20,550 router markers after the second pass
+     - 72,548
+     - not recorded
+     - top_rebuild.rst
+   * - build/bvh_builder routed, taken to GDS without an ECO (``TOP_ECO=0``), and its full sign-off
+     - ``bvh_builder``
+     - final database and GDS; sign-off with 8 checks failing, all on signoff/pending
+     - -19.1 (sign-off)
+     - -114.4 (sign-off)
+     - -20.1 (sign-off)
+     - 0
+     - 68 M4.S.2 (``tool:``), 1 short
+     - 71,556
+     - 12,205 um²
+     - top_rebuild.rst
+   * - global route of build/bvh_builder's tree stage with each layer's wire capacitance scaled (``build/dev_cap``, ``TOP_GRT_WIRE_CAP``, 15 ps of setup kept, no slew margin)
+     - ``bvh_builder``
+     - global route
+     - +12.6
+     - 0
+     - +2.5
+     - 0
+     - not routed
+     - 71,750
+     - 12,290 um²
+     - top_rebuild.rst
+   * - clock-gate groups of 24 at the tree stage, the layer factors and 40 ps of setup at global route (``build/top_b``)
+     - ``bvh_builder``
+     - global route
+     - -28.8 (scaled estimate)
+     - -255.5
+     - -26.3
+     - 0
+     - not routed
+     - 72,864
+     - 12,450 um²
+     - top_rebuild.rst

@@ -330,3 +330,43 @@ miss of the routed database, its 10 route markers included.
 The single round now takes ``TOP_ECO_ROUTE_ALL``: with 0 it routes only the
 nets that the repair touched, and starts from the DRT-1231 pins listed in
 ``TOP_ECO_ACCESS``. Not yet run on this build.
+
+Sign-off of build/bvh_builder without an ECO
+--------------------------------------------
+
+``make THREADS=8 TOP_ECO=0 -o build/bvh_builder/5_route.odb top-gds`` took
+the routed database through fill, the final timing and the GDS in 12
+minutes, and ``signoff run signoff/bvh_builder.toml -j 10 --out
+build/signoff/bvh_builder`` judged it (runs/reports/top_signoff_noeco.txt,
+each check's line and its failing items). It is the first sign-off of a top
+on the current RTL and the planned tree. What it shows:
+
+- Function and logic pass in full: bench, coverage, mutants, design, size,
+  structure, equivalence, RTL match and crossings, and the gate-level runs
+  on the synthesised and the final netlists, 24 of 24. The power-up
+  failure of the earlier build (design review C13) is gone on a routed
+  netlist; its pending row is stale and is removed.
+- Placement, macros, grid, parasitics, corners and power pass.
+- DRC keeps only the M4.S.2 `tool:` row, tried again with signoff 1.6d on
+  this GDS: 68 markers of the same kind, all at the west pins of the
+  fakeram7_256x256 abstract.
+- LVS finds one short (``_05792_`` to ``net57992``), one of the route's 10
+  remaining markers, which an ECO route would take out.
+- Setup at SS misses by 19.1 ps (15 endpoints, the worst from
+  ``g_rebase[0].u_rebase.u_lane_skid.in_ready_reg`` through weak spine
+  logic), hold by 20.1 ps at FF (107 endpoints, the worst from
+  ``scan_in[5]`` to a scan input of the output port), 14 at TT and 4 at SS.
+  Slew: 442 pins over 320 ps at SS, 105 at TT, 224 at FF, the worst on
+  the scan enables of clock-gate copies (446 to 459 ps). These are what the
+  ECO is for.
+- New: recovery at SS misses by 180.8 ps from ``rst_n`` to the RESETN pin
+  of ``lane_rst_n[5]_reg`` and ``lane_rst_n[4]_reg``. The sign-off SDC
+  bounds the reset pin to the registers' asynchronous pins by one cycle,
+  counting the input budget of 590 ps from the register at the mean
+  arrival, while the flow's SDC gives the reset eight cycles and keeps its
+  hold, so the flow neither repaired this path nor knew its bound. Since
+  338b95c the lanes' reset registers clear from the pin (C13), and those of
+  lanes 4 and 5 stand in the north-west strip: the pin's net passes a hold
+  buffer (88 ps), an input buffer and a run across the lane row (four
+  stages, 270 ps). The flow's SDC is to carry the same bound on these
+  paths.

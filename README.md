@@ -28,44 +28,35 @@ the lane rebuilt from the committed files of a6e8f42 gives the same figures
 and SIGNOFF PASS bvh_lane again (runs/reports/lane_signoff_rebuild.txt,
 runs/top_rebuild.rst), and the top rebuilt on it reaches the tree stage
 and global route with build/top_p3's figures exactly.
-The top is not signed off. build/bvh_builder (current RTL up to 78ad57a,
-planned clock tree, runs across the lane row; scripts of 24f7978 to global
-route and of ca8eacd for the ECO) is routed, through its ECO, to GDS with no
-router marker, and its full sign-off ends SIGNOFF OPEN: setup -7.8 ps at SS,
-hold -32.2 ps at FF, 413 slew pins at SS, 15 clock pins at 61.0 ps at TT,
-gate-level simulation failing at power-up, and DRC's M4.S.2 `tool:` row
-(runs/top_routed.rst, runs/reports/top_signoff.txt). Crossings, port skew,
-LVS, grid, power and IR drop pass on it. The gate-level failure is fixed in the RTL
-since (338b95c), and the paths that crossed the lane row twice are moved
-into the north-west strip by placement (runs/top_strip.rst); build/top_p3
-holds both and reached global route with no overflow, setup +0.6 ps at SS
-and hold -7.7 ps at FF. Its first detailed route kept 4 markers at one spot
-under lane 2 from its 25th pass to its 51st; routes whose wires the next
-ECO round replaces now end after 14 passes, and each round spreads the
-cells at its input route's markers (5cd3587). The route of 14 passes ended
-with 46 markers, setup -69.8 ps at SS and hold -10.0 ps at FF on its wires.
-The first of the ECO's two rounds then routed the whole top again far more
-slowly (21,974 markers after five passes against 1,663) and was stopped;
-a trial of that round with slew repaired to 320 ps was lost with its
-machine before it was read. On the rebuilt lane, build/top_a repeats
-build/top_p3 exactly up to its route of 14 passes (46 markers, 2 h 4 min).
-The top's global route now keeps 40 ps of setup and 10% of slew in hand
-for the routed wires (build/bvh_builder: +39.6 ps at SS, -0.3 ps at FF,
-783 cells more, no overflow), and the ECO can be a single round without
-clock splits (`TOP_ECO_ROUNDS=1`). build/bvh_builder's detailed route was
-started in the period's sixth hour and was still running at landing
-(runs/top_rebuild.rst).
+The top is not signed off. build/bvh_builder (current RTL, planned clock
+tree, runs across the lane row, north-west strip group; scripts of fd6934d,
+with 40 ps of setup and 10% of slew kept at global route) was routed on
+2026-12-24 in 1 h 47 min to 10 router markers, with setup -19.1 ps at SS and
+hold -14.9 ps at FF on its wires, against -70.0 ps for the same top
+without the margins (build/top_a). Its single-round ECO (992 cells) then
+routed the whole top again at the first route's pace per pass but with half
+as many markers again after two passes, and was stopped. Taken to GDS
+without an ECO, its full sign-off (runs/reports/top_signoff_noeco.txt,
+runs/top_rebuild.rst) passes function and logic in full, the gate-level
+runs included, and placement, macros, grid, parasitics, corners, power,
+sdc, exceptions and constrained; it misses on setup (-19.1 ps at SS), hold
+(-20.1 ps at FF), slew (442 pins at SS), register clock slew (1,712 pins
+over 60 ps at TT), port skew at one register, one short (a route
+marker), recovery from `rst_n` to the lane reset registers of lanes 4 and
+5 (-180.8 ps: the flow's SDC does not bound that path as sign-off's does),
+and DRC's M4.S.2 `tool:` row, tried again on this GDS. Every miss is on
+signoff/pending with its cause.
 Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
-| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -7.8 ps in its sign-off of build/bvh_builder after the ECO (4 endpoints, u_pair45 through the spine; -104.0 ps on the routed wires before it); build/top_p3 +4.8 ps at placement, -62.5 ps at the tree stage, +0.6 ps at global route and -69.8 ps on the wires of its first route | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/top_routed.rst, runs/top_strip.rst |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -32.2 ps in build/bvh_builder's sign-off (82 endpoints, scan paths between clock regions; -7.5 ps routed before the ECO); build/top_p3 -7.7 ps at global route and -10.0 ps on the wires of its first route | as above |
-| slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 413 pins at SS in build/bvh_builder's sign-off (worst 560 ps on a repair net; 1,214 routed before the ECO) | as above |
-| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top port skew met in build/bvh_builder's sign-off, 15 register clock pins over 60 ps at TT (worst 61.0 ps; 1,627 before the ECO) | as above |
+| main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -19.1 ps in the sign-off of build/bvh_builder routed without an ECO (15 endpoints; +39.6 ps at its global route with a 40 ps margin); build/top_a without margins -70.0 ps on its routed wires | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff_noeco.txt, runs/top_rebuild.rst |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -20.1 ps at FF in the sign-off of build/bvh_builder without an ECO (107 endpoints, scan inputs among the worst); recovery from `rst_n` to two lane reset registers -180.8 ps at SS | as above |
+| slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 442 pins at SS, 105 at TT, 224 at FF in the sign-off of build/bvh_builder without an ECO (worst 459 ps, scan enables of clock-gate copies) | as above |
+| clock slew and port skew | 60 ps; 58.8 ps at the ports | lane met: clock pin slew 27.9 ps at TT, port skew 52.5 ps at SS (sign-off); top 1,712 register clock pins over 60 ps at TT (worst 89.1 ps) and port skew 61.8 ps at one of 2,226 port registers, in the sign-off of build/bvh_builder without an ECO | as above |
 | lane cells | ceiling 50,000, about 25,000 estimated | 38,929 after synthesis, 43,117 routed | lane sign-off, size |
-| top cells | ceiling 30,000, about 15,000 estimated, corrected to about 43,000 after synthesis | 43,354 after synthesis, 68,297 at global route (build/bvh_builder; 14,885 flops, 28,286 logic cells, the rest buffers of repair, hold, scan, clock and the runs) | runs/reports/top_cell_breakdown_grt.txt |
+| top cells | ceiling 30,000, about 15,000 estimated, corrected to about 43,000 after synthesis | 43,384 after synthesis, 71,556 routed (build/bvh_builder: 14,885 flops, 28,310 logic cells, 5,139 hold buffers, 1,894 hold buffers on scan paths, 15,540 repair buffers, 1,232 scan-only buffers, 3,314 run cells, the rest clock) | `make cell-breakdown` on build/bvh_builder/5_route.odb, runs/top_rebuild.rst |
 | lane utilisation | 53% | 53.07% placed, 54.2% routed | `make targets` on build/lane_v2; lane final report |
 | channels between lanes | at most 12 um | 10.368 um | `make targets` on build/bvh_builder, routed |
 | SLVT share | at most 32% of cells on each level | lane 1.7% routed, top 1.3% routed (build/bvh_builder after its ECO) | `make targets`, runs/reports/top_targets.txt |
@@ -100,50 +91,39 @@ Closed:
 
 Open:
 
-- the top's sign-off. build/bvh_builder's full sign-off ends SIGNOFF OPEN
-  on setup (-7.8 ps, paths through the spine and back to the strip), hold
-  (-32.2 ps at FF, registers behind clock gates that the ECO split, clocked
-  45 ps later once routed) and slew (413 pins), 15 clock pins at up
-  to 61.0 ps, the gate-level runs at power-up, and the M4.S.2 `tool:` row;
-  every miss is on signoff/pending. The ECO is now two rounds, each of
-  which routes the whole top again (incremental routes stopped six times
-  with DRT-1231, the last on a trial of the second round): the second
-  repairs on the first one's routed wires without splitting clock gates.
-  The two rounds have not yet run on a top (runs/top_routed.rst);
-- build/top_p3 (RTL of 338b95c, the strip group, scripts of 3be7bd0):
-  global route with no overflow, setup +0.6 ps at SS, hold -7.7 ps at FF,
-  73 slew pins, 70,773 cells. Its first detailed route fell from 46,409
-  markers to 4 by its 25th pass, kept those 4 (one spot in the spine under
-  lane 2, at 75% cell area) to its 51st, and was stopped by the end of that
-  period. Routed again for 14 passes (1 h 52 min, 46 markers), it gives
-  setup -69.8 ps at SS, hold -10.0 ps at FF and 2,587 pins over 290 ps on
-  its wires. The first ECO round (802 slew and 323 hold buffers, 17 split
-  gates, 586 cells spread at the markers) routed the whole top again with
-  21,974 markers after five passes against 1,663 in the first route, at
-  about 30 minutes a pass, and was stopped in its sixth pass, since it
-  could not end within the period. Its cause is not yet known; the round's
-  one setting new to a top is the slew repair to 290 ps, whose buffers
-  stand mostly in the spine. A trial with 320 ps was lost with its machine
-  (runs/top_strip.rst);
-- the top with margins at global route (build/bvh_builder, scripts of
-  fd6934d): +39.6 ps at SS, -0.3 ps at FF, 71,556 cells, no overflow. Its
-  detailed route, the single ECO round, GDS and sign-off are to come. Its
-  figures on routed wires will show whether the margins cover what the
-  wires cost, and so how many cells the ECO still adds. A probe of
-  build/top_a's routed wires against its global route found about a
-  quarter more capacitance per micron in dense routing (runs 40 ps slower
-  each, slew pins at 1.23 times their estimate) and lone clock trunks
-  lighter than estimated, so a 10% slew margin and 40 ps of setup are
-  likely short for paths that cross the lane row twice; the estimate's
-  wire capacitance is the next thing to correct (runs/top_rebuild.rst);
+- the top's sign-off. build/bvh_builder, routed and signed off without an
+  ECO on 2026-12-24, misses on setup (-19.1 ps at SS), hold (-20.1 ps at
+  FF), slew (442 pins at SS), register clock slew (1,712 pins over 60 ps
+  at TT), port skew at one register, one route short, recovery from
+  `rst_n` to two lane reset registers (-180.8 ps) and the M4.S.2 `tool:`
+  row (runs/reports/top_signoff_noeco.txt); each is on signoff/pending.
+  Next, in this order: the flow's SDC bounds `rst_n` to the asynchronous
+  pins by one cycle as sign-off's does; the ECO routes only the nets that
+  it touches (`TOP_ECO_ROUTE_ALL=0`, with its DRT-1231 retries), since its
+  whole route on this build left 20,550 markers after two passes against
+  the first route's 13,808 and could not end within a period; smaller
+  clock-gate groups at the tree stage for the clock slew
+  (runs/top_rebuild.rst);
+- the estimate at global route. Routed wires carry 4 to 32% more
+  capacitance per micron than the global route's estimate, by layer, the
+  same on build/top_a and on build/bvh_builder. Scaling the estimate by
+  those factors (`TOP_GRT_WIRE_CAP`, default off) recovers 26 of the
+  61 ps that the worst 30 routed endpoints lose, and makes the median
+  endpoint 13 ps pessimistic; the rest is in the clock and in weak drivers
+  on long spine nets. The stage's own figures are taken with SS and FF
+  loaded, so its output-port budgets reference another register than a
+  session of one corner, as sign-off's, does (+39.6 ps reported, +5.8 ps
+  at SS alone). build/top_b (clock-gate groups of 24, the layer factors,
+  40 ps of setup) reached global route at -28.8 ps on the scaled estimate,
+  72,864 cells; not routed (runs/top_rebuild.rst);
 - the runs cross the lane row up its channels on M3 and M5, not over
   lanes 0 and 1 on M7 as planned: the installed global router gives M7 no
   capacity over a lane, whose abstract blocks M1 to M6 (runs/top_crossing.rst);
-- DRC at the top: 68 markers of M4.S.2 in build/top_v3 and 100 in
-  build/bvh_builder, all inside the kit's fakeram7_256x256 abstract, listed
-  as a `tool:` row on signoff/pending with `make macro-spacing` in its
-  place; tried again with signoff 1.6d on build/bvh_builder's GDS this
-  period, with the same 100 markers;
+- DRC at the top: 68 markers of M4.S.2 in build/top_v3, 100 in the earlier
+  build/bvh_builder and 68 in the current one, all inside the kit's
+  fakeram7_256x256 abstract, listed as a `tool:` row on signoff/pending
+  with `make macro-spacing` in its place; tried again with signoff 1.6d on
+  each new GDS, the last on 2026-12-24;
 - the builder's views of the top to be signed off. Written by the current
   script from build/bvh_builder's final wires, they pass `make views-lib`
   at SS, TT and FF within 5 ps of flat timing (runs/lane_views.rst);
@@ -177,7 +157,8 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
 | `make power-up`, `make power-up-bad` | the bench's power-up run with random, all-zeros and all-ones power-up state, checking every lane's reset at each clock edge with `rst_n` low, and the old lane reset register, which it must reject |
 | `make TOP_STRIP_GROUP=0 ... top-place`, `make TOP_ECO_ROUTE_ALL=0 TOP_ECO2_ROUTE_ALL=0 ... top-eco` | placement without the north-west strip group, and the ECO's two rounds with an incremental route of the touched nets only |
-| `make TOP_ECO_ROUNDS=1 ... top-eco`, `make TOP_GRT_SETUP_MARGIN=0 TOP_GRT_SLEW_MARGIN=0 ... top-grt` | the ECO as a single round without clock splits, and the global route without margins for the routed wires (build/top_p3's settings) |
+| `make TOP_ECO_ROUNDS=1 ... top-eco`, `make TOP_ECO_ROUNDS=1 TOP_ECO_ROUTE_ALL=0 ... top-eco`, `make TOP_GRT_SETUP_MARGIN=0 TOP_GRT_SLEW_MARGIN=0 ... top-grt` | the ECO as a single round without clock splits, routing the whole top again or only the nets that it touches, and the global route without margins for the routed wires (build/top_p3's settings) |
+| `make TOP_GRT_WIRE_CAP="M2 1.04 M3 1.08 M4 1.14 M5 1.10 M6 1.32 M7 1.11" ... top-grt`, `make TOP_CTS_GATE_GROUP=24 ... top-cts` | the global route timed with each layer's wire capacitance scaled as the routed top extracts it, and clock-gate copies and leaf buffers of at most 24 registers (build/top_b) |
 | `make views-lef`, `make views-lib`, `make views-gds`, `make views-lane-lib` | the builder's and the lane's views read as a user reads them, against the routed builds |
 | `make cell-breakdown`, `make drc-map` | the top's cells by class, and a detailed-route pass's markers by rule and layer over the macros |
 | `make handoff` | the hand-off views of both levels gathered in build/handoff, each checked to be of its kind, with a manifest of sizes, sha256 and commit |
@@ -203,6 +184,10 @@ minutes with eight jobs beside other runs. build/top_v3's full sign-off took
 72 minutes with ten jobs on an older machine, with about 20 GB in its own process, so it needs the
 machine nearly to itself. Two sessions of about 20 GB each exceed the
 machine: a lane ECO beside another large session was killed for memory.
+On 2026-12-24 build/bvh_builder's detailed route took 1 h 47 min for 14
+passes on 12 threads (18.7 GB), its ECO's whole route 24 minutes a pass
+(25.0 GB), fill, final timing and GDS without an ECO 12 minutes, and its
+full sign-off about 2 hours with ten jobs (about 31 GB at its peak).
 `make ci` on a clean clone of commit 801b197 passed all 21 of its steps in
 about 25 minutes with two threads for the flow and two jobs for sign-off,
 beside build/top_a's detailed route; the commits after it change the top's
