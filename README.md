@@ -12,7 +12,7 @@ hardened partition with eight 64x256 SRAMs placed six times, and
 described in doc/ (specification, interface, design review, integration
 notes).
 
-![The routed builder build/bvh_builder (make top-picture): the L-shaped die with lanes 4 and 5 in the north-west arm over the strip, lanes 0 to 3 in a row over the spine, the two 256x256 SRAMs at the east end, and the runs up the channels west of lanes 0, 1 and 2](doc/images/top_routed.png)
+![The routed builder build/bvh_builder of 2026-12-24, routed and taken to GDS without an ECO (make top-picture): the L-shaped die with lanes 4 and 5 in the north-west arm over the strip, lanes 0 to 3 in a row over the spine, the two 256x256 SRAMs at the east end, and the runs up the channels west of lanes 0, 1 and 2](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -59,8 +59,8 @@ Figures in the table name their build and record.
 | top cells | ceiling 30,000, about 15,000 estimated, corrected to about 43,000 after synthesis | 43,384 after synthesis, 71,556 routed (build/bvh_builder: 14,885 flops, 28,310 logic cells, 5,139 hold buffers, 1,894 hold buffers on scan paths, 15,540 repair buffers, 1,232 scan-only buffers, 3,314 run cells, the rest clock) | `make cell-breakdown` on build/bvh_builder/5_route.odb, runs/top_rebuild.rst |
 | lane utilisation | 53% | 53.07% placed, 54.2% routed | `make targets` on build/lane_v2; lane final report |
 | channels between lanes | at most 12 um | 10.368 um | `make targets` on build/bvh_builder, routed |
-| SLVT share | at most 32% of cells on each level | lane 1.7% routed, top 1.3% routed (build/bvh_builder after its ECO) | `make targets`, runs/reports/top_targets.txt |
-| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top VDD 1.49%, VSS 1.55% in build/bvh_builder's sign-off (218 mW, the bumps of the grid plan as sources), so 1.86% and 1.94% at 1.25 times, and both levels together 1.825% and 1.912% at peak, 2.281% and 2.390% at 1.25 times (make ir-maps, with the notch probe) | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/reports/ir_maps.txt, runs/reports/ir/ |
+| SLVT share | at most 32% of cells on each level | lane 1.7% routed, top 1.3% routed (the earlier build/bvh_builder of scripts 24f7978 after its ECO; not measured on the build of 2026-12-24) | `make targets`, runs/reports/top_targets.txt |
+| static IR drop at the workload's power | 0.4% lane, 2.0% top (3% at 1.25 times peak) | lane VDD 0.338%, VSS 0.362% (sign-off, 29.1 mW, ideal supplies at the lane's M6 pins); top VDD 1.49%, VSS 1.55% in the earlier build/bvh_builder's sign-off (scripts of 24f7978; the build of 2026-12-24 passes sign-off's IR check, its maps not yet made) (218 mW, the bumps of the grid plan as sources), so 1.86% and 1.94% at 1.25 times, and both levels together 1.825% and 1.912% at peak, 2.281% and 2.390% at 1.25 times (make ir-maps, with the notch probe) | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff.txt, runs/reports/ir_maps.txt, runs/reports/ir/ |
 | RTL line and branch coverage | 90% | lane 99.5% and 99.3%, top 99.4% and 99.1% | sign-off and CI, coverage |
 | mutants caught | 85% of all, 70% of control | lane 30 of 30 and 19 of 20 | lane sign-off, mutants |
 
