@@ -552,7 +552,7 @@ The records beside this table give the cause and fix of each.
      - top_rebuild.rst
    * - build/bvh_builder routed, taken to GDS without an ECO (``TOP_ECO=0``), and its full sign-off
      - ``bvh_builder``
-     - final database and GDS; sign-off with 8 checks failing, all on signoff/pending
+     - final database and GDS; sign-off: lvs, electrical, slack, drc and clocks miss (signoff/pending), gatesim fails only on a stale pending row, routing and the project checks had not reported at landing
      - -19.1 (sign-off)
      - -114.4 (sign-off)
      - -20.1 (sign-off)

@@ -338,7 +338,9 @@ Sign-off of build/bvh_builder without an ECO
 the routed database through fill, the final timing and the GDS in 12
 minutes, and ``signoff run signoff/bvh_builder.toml -j 10 --out
 build/signoff/bvh_builder`` judged it (runs/reports/top_signoff_noeco.txt,
-each check's line and its failing items). It is the first sign-off of a top
+each check's line and its failing items). The routing, levels, goals and
+record checks had not reported 2 h 20 min into the run, when the period
+landed, so the run's verdict is not recorded. It is the first sign-off of a top
 on the current RTL and the planned tree. What it shows:
 
 - Function and logic pass in full: bench, coverage, mutants, design, size,
@@ -346,7 +348,8 @@ on the current RTL and the planned tree. What it shows:
   on the synthesised and the final netlists, 24 of 24. The power-up
   failure of the earlier build (design review C13) is gone on a routed
   netlist; its pending row is stale and is removed.
-- Placement, macros, grid, parasitics, corners and power pass.
+- Placement, macros, grid, parasitics, corners, power, IR, sdc,
+  exceptions and constrained pass.
 - DRC keeps only the M4.S.2 `tool:` row, tried again with signoff 1.6d on
   this GDS: 68 markers of the same kind, all at the west pins of the
   fakeram7_256x256 abstract.

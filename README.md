@@ -45,7 +45,9 @@ over 60 ps at TT), port skew at one register, one short (a route
 marker), recovery from `rst_n` to the lane reset registers of lanes 4 and
 5 (-180.8 ps: the flow's SDC does not bound that path as sign-off's does),
 and DRC's M4.S.2 `tool:` row, tried again on this GDS. Every miss is on
-signoff/pending with its cause.
+signoff/pending with its cause. The routing, levels, goals and record
+checks had not reported when the period landed, so the run's verdict is
+not recorded.
 Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
@@ -188,7 +190,9 @@ On 2026-12-24 build/bvh_builder's detailed route took 1 h 47 min for 14
 passes on 12 threads (18.7 GB), its ECO's whole route 24 minutes a pass
 (25.0 GB), fill, final timing and GDS without an ECO 12 minutes, and its
 full sign-off about 2 hours with ten jobs (about 31 GB at its peak).
-`make ci` on a clean clone of commit 801b197 passed all 21 of its steps in
+`make ci` on a clean clone of commit c962490 passed all 21 of its steps
+beside the top's sign-off (three threads, three jobs, about 30 minutes).
+Earlier, on a clean clone of commit 801b197, it passed all 21 of its steps in
 about 25 minutes with two threads for the flow and two jobs for sign-off,
 beside build/top_a's detailed route; the commits after it change the top's
 global route (flow/top/grt.tcl, which CI does not reach), probe scripts,
