@@ -194,6 +194,5 @@ full sign-off about 2 hours with ten jobs (about 31 GB at its peak).
 beside the top's sign-off (three threads, three jobs, about 30 minutes).
 Earlier, on a clean clone of commit 801b197, it passed all 21 of its steps in
 about 25 minutes with two threads for the flow and two jobs for sign-off,
-beside build/top_a's detailed route; the commits after it change the top's
-global route (flow/top/grt.tcl, which CI does not reach), probe scripts,
-documents and records.
+beside build/top_a's detailed route. The commits after c962490 change
+only documents, records and the layout picture.
