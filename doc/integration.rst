@@ -299,7 +299,7 @@ The two clocks need no phase relation, and either reset may be applied
 alone. Both clocks must run while their resets are asserted, because the
 logic behind the synchronisers resets synchronously. Each domain leaves
 reset two cycles of its clock after its pin rises. The first build is
-accepted after the main side has taken a copy of the settings, about 10
+accepted after the main side has taken a copy of the settings, at most 10
 ring clock cycles later.
 
 The port budgets below are the time the chip may use outside the block,

@@ -202,15 +202,18 @@ ignored. The input is held off (``in_ready`` low)
 
 * while the main clock domain is in reset,
 * from the end of a main reset until a copy of the settings has
-  been taken from the ring domain (about 10 ring clock cycles),
+  been taken from the ring domain (at most 10 ring clock cycles),
 * from the moment the main side sees ``ring_rst_n`` low until a copy has
-  been taken after it rises, before the first beat of a build only,
+  been taken after it rises (at most 10 ring clock cycles), before the
+  first beat of a build only,
 * after a beat with ``in_last`` until the same build's ``out_last`` beat
   has been sent, so that builds never overlap, and
 * while no enabled lane is free or the load bus has no credit.
 
-``in_ready`` is a register output gated by the synchronised main reset, and
-a beat offered while it is low waits. ``in_valid`` may fall without a transfer.
+The next build's first beat can be taken two cycles after the ``out_last``
+beat of the build before it. ``in_ready`` is a register output gated by the
+synchronised main reset, and a beat offered while it is low waits.
+``in_valid`` may fall without a transfer.
 
 Node stream, ``out_``
 ---------------------
@@ -251,9 +254,11 @@ Node stream, ``out_``
      - 32
      - the build's root link on the ``out_last`` beat, zero on other beats
 
-Every node of a build is sent once. The order of the chunk nodes is free,
-both across lanes and within one lane, so a consumer places each record by
-``out_index``. All upper-tree nodes come after all chunk nodes. Every build
+Every node of a build is sent once. The input waits for the output, so a
+consumer must take ``out_`` beats without waiting for the build's
+``in_last``. The order of the chunk nodes is free, both across lanes and
+within one lane, so a consumer places each record by ``out_index``. All
+upper-tree nodes come after all chunk nodes, in index order. Every build
 ends with exactly one beat with ``out_last``, which may carry records or, when
 none is left, ``out_keep = 00``. Fields of an unused record half are zero.
 ``out_ready`` reaches no output in the same cycle. With ``out_ready`` held
@@ -297,6 +302,9 @@ Configuration ring, ``ring_``
      - in
      - 1
      - copy chain bytes 0 and 1 into the settings
+
+The figures in ring clock cycles hold at the rated clocks. Either clock may
+run slower, with ``ring_clk`` slower than ``clk``.
 
 The chain holds 12 bytes. Every action is taken on a rising edge of
 ``ring_clk``. A shift moves byte ``b + 1`` into byte ``b`` and ``ring_in``
@@ -354,12 +362,12 @@ Bits above a value's width read zero (bits 15:9 of ``CHUNKS`` and 23:17 of
 Settings take effect at the start of the next build. The main side keeps
 taking copies of the settings from the ring domain by a request and
 acknowledge handshake, and a build uses the last copy taken before its first
-beat. A build whose first beat comes within about 10 ring clock cycles of an
-update may use either the old or the new settings. Status is written when
-the ``out_last`` beat of each build is taken and reaches the ring domain by
-the same handshake, about 10 ring clock cycles later. A capture in the ring
-clock cycle in which new status arrives loads the status as it stood before
-that edge.
+beat, with or without records. A build whose first beat comes less than 10
+ring clock cycles after an update may use either the old or the new
+settings. Status is written when the ``out_last`` beat of each build is
+taken and reaches the ring domain by the same handshake, at most 10 ring
+clock cycles later. A capture in the ring clock cycle in which new status
+arrives loads the status as it stood before that edge.
 
 Resets
 ------
@@ -368,24 +376,30 @@ Resets
 a synchroniser in their own domain, so the logic leaves reset two clock
 cycles after the pin rises. Each clock must run while its reset is asserted,
 because the logic behind the synchroniser resets synchronously.
+``ring_clk`` may stop outside its reset. Builds then use the last copy of
+the settings, and after a main reset the input is held off until
+``ring_clk`` runs again.
 
 A main reset alone clears every build in flight, every lane and the status,
 and leaves the ring domain's settings as they are. ``in_ready`` and
-``out_valid`` are low during the reset. After it, the main side takes a fresh
-copy of the settings before it accepts the first beat, and sends its cleared
-status to the ring domain. ``STATUS``, ``CHUNKS``, ``PRIMS`` and ``ROOT``
-read zero from about 10 ring clock cycles after the reset ends, and may
-hold the last build's values until then.
+``out_valid`` are low during the reset. After it, the main side takes a copy
+of the settings that the ring domain loads after ``rst_n`` rises, before it
+accepts the first beat, and sends its cleared status to the ring domain.
+``STATUS``, ``CHUNKS``, ``PRIMS`` and ``ROOT`` may hold the last build's
+values for at most 10 ring clock cycles after the reset ends, and read zero
+from then on.
 
 A ring reset alone returns the settings, the chain and the ring domain's copy
-of the status to their reset values. A build in progress runs on with the
-settings it started with. The main side accepts the first beat of a new build
-only once it has taken a copy of the settings after the ring reset ended, so
-a build starting after the ring reset uses the reset values, whatever number
-of updates came before. The main side sees ``ring_rst_n`` fall through a
-synchroniser, so a build whose first beat is taken within one ``ring_clk``
-cycle and five ``clk`` cycles after ``ring_rst_n`` falls may use either the
-settings in force before the reset or their reset values.
+of the status to their reset values. The next status copy, at most 10 ring
+clock cycles after the reset ends, brings back the last build's status. A
+build in progress runs on with the settings it started with. The main side
+accepts the first beat of a new build only once it has taken a copy of the
+settings after the ring reset ended, so a build starting after the ring
+reset uses the reset values, whatever number of updates came before. The
+main side sees ``ring_rst_n`` fall through a synchroniser, so a build whose
+first beat is taken within one ``ring_clk`` cycle and five ``clk`` cycles
+after ``ring_rst_n`` falls may use either the settings in force before the
+reset or their reset values.
 
 Test
 ----
