@@ -27,6 +27,7 @@ endef
 include flow/bvh_lane.mk
 include flow/xcheck.mk
 include flow/power_up.mk
+include flow/throughput.mk
 include flow/ci.mk
 include flow/scan.mk
 include flow/checks.mk

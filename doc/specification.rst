@@ -507,11 +507,10 @@ Climbers
 ~~~~~~~~
 
 The lane has ``NUM_CLIMBERS`` climbers, set in ``bvh_pkg``. Three are
-planned, and two to four are accepted after trial synthesis. The count is
-the smallest that meets the throughput target, since two climbers give
-about 1.3 primitives a cycle against the 1.8 required. A free climber takes
-the next loaded leaf, reads its entry and starts a journey with the range
-``[i, i]``.
+planned, and two to four are accepted after trial synthesis. The lane keeps
+three, because two lose about 18% of the sustained throughput (see
+Throughput). A free climber takes the next loaded leaf, reads its entry and
+starts a journey with the range ``[i, i]``.
 
 A climber holding the range ``[l, r]`` with the splits ``δ(l - 1)`` and
 ``δ(r)`` picks its parent as given in the Interface chapter. The parent is
@@ -897,8 +896,9 @@ The first synthesis with three climbers gave 38,937 lane cells, eight SRAMs
 included, with the read crossbar alone at 13,400 cells and the node state at
 7,100. Two climbers gave 30,212 cells and four 49,062, so no count within 2
 to 4 comes near the estimate of 25,000. The lane keeps three, because two
-climbers sustain only 1.59 primitives per cycle on the workload. The count
-stays inside the planned ceiling of 50,000 cells.
+climbers sustain only 1.377 primitives per cycle on the workload against
+1.689 with three, and four gain no more than 1.717 for about 10,000 cells
+more a lane. The count stays inside the planned ceiling of 50,000 cells.
 
 .. list-table:: Top cells (estimate)
    :header-rows: 1
@@ -1044,20 +1044,29 @@ Each ``fakeram7_64x256`` counts 2.0 mW and each ``fakeram7_256x256``
 SRAM's Liberty already gives, so ``macro_mw`` is set to the difference at
 the workload, and where the Liberty alone gives more, its figure stands.
 Power is measured over the workload's steady window, from the input beat
-at one tenth of the build to the beat at nine tenths, which the workload run
-prints as ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns``. A
-whole-run average would include the start and the drain and fall below the
-peak. The first estimate for the whole builder is 200 to 300 mW, about
-1 W/mm² on average, with the lanes at about 1.35 W/mm².
+at one tenth of the first build to the beat at nine tenths, which the
+workload run prints as ``FIGURE steady_start_ns`` and
+``FIGURE steady_end_ns``. A whole-run average would include the start and
+the drain and fall below the peak. The first estimate for the whole builder
+is 200 to 300 mW, about 1 W/mm² on average, with the lanes at about
+1.35 W/mm².
 
 Throughput
 ~~~~~~~~~~
 
-The target is 1.8 primitives a cycle on 128-primitive treelets. The
-workload run measures it on one build of at least 6,000 primitives in
-128-primitive treelets with random boxes and no output stall, and prints
-``FIGURE prims_per_cycle``, the primitives accepted divided by the cycles
-from the first accepted beat to the last. The same run is the power
+The target is 1.8 primitives a cycle on 128-primitive treelets, sustained
+over builds offered back to back. The workload run of the testbench offers
+a build of 6,144 primitives in 128-primitive treelets with random boxes
+three times in a row. ``in_valid`` is high in every cycle from the first
+beat on, each build's first beat is offered in the cycle after the previous
+build's ``in_last`` beat is taken, and ``out_ready`` stays high. The run
+prints ``FIGURE prims_per_cycle``, the primitives accepted over the three
+builds divided by the cycles from the first accepted beat of the first build
+to the ``out_last`` beat of the third, both included. Given the target
+(``make throughput``), the run fails when the figure is below 1.8.
+Sign-off runs it without the target, because a failing run would lose its
+figures and with them the power window, and holds the figure to 1.8 as a
+goal. The first build's input phase, with both streams full, is the power
 workload.
 
 .. list-table:: Budget for a 128-primitive chunk (estimate)
@@ -1088,3 +1097,43 @@ way and takes about 9 to 10 cycles, more than the 8 credits, so loads to
 those lanes run at about 0.8 to 0.9 beats a cycle (estimate). Six chunks
 then keep the load bus busy for about 400 to 416 cycles against the lanes'
 400, and the workload run shows whether that margin holds.
+
+The builder misses the target on the sustained measure. The workload run of
+the testbench gives 1.689 primitives a cycle with three climbers (18,432
+primitives in 10,915 cycles), while each build's input phase alone, from its
+first accepted beat to its ``in_last`` beat, runs at 1.930 (6,144 primitives
+in 3,184 cycles). The difference is each build's tail. Builds never overlap,
+because ``in_ready`` stays low from a build's ``in_last`` until its
+``out_last`` has been sent, so the tail from ``in_last`` to ``out_last``
+(453 to 455 cycles on this workload) takes no input. In about the first 290
+cycles of it the lanes finish the climbs of their last chunks. The upper-tree
+builder then builds the 47 upper nodes one climb at a time, which takes
+about 165 cycles and grows with the chunk count. The next build's first
+beat is taken 2 cycles after ``out_last``. At the input phase's rate, 1.8
+needs a tail below about 230 cycles.
+
+.. list-table:: Workload over three builds back to back, by climber count
+   :header-rows: 1
+
+   * - ``NUM_CLIMBERS``
+     - Input phase, primitives a cycle
+     - ``in_last`` to ``out_last``, cycles
+     - Sustained, primitives a cycle
+   * - 2
+     - 1.588
+     - 593
+     - 1.377
+   * - 3
+     - 1.930
+     - 453 to 455
+     - 1.689
+   * - 4
+     - 1.960
+     - 442
+     - 1.717
+
+The row for three climbers is the workload run of the testbench. The rows for
+two and four are the same run in Verilator on a copy of the RTL with
+``NUM_CLIMBERS`` changed in ``bvh_pkg``. No count within 2 to 4 reaches 1.8,
+because a fourth climber shortens the lanes' part of the tail by about 10
+cycles and leaves the upper tree's part as it is.

@@ -25,8 +25,13 @@ signoff-lane: lane-gds lane-views-final
 signoff-top: top-gds top-views
 	@$(call signoff_level,bvh_builder)
 
-# the project's own scripts on the final databases and the two sign-off runs
-own_check = if $(MAKE) $(1) > build/own_$(1).log 2>&1; then echo "$(1): PASS" >> $(SIGNOFF_LOG); \
+# the project's own scripts on the final databases and the two sign-off runs; a failing script whose
+# name has a row in signoff/pending is listed as a miss, and one that passes with a row fails
+own_check = listed=no; grep -qE '^$(1)[[:space:]]' signoff/pending && listed=yes; \
+  if $(MAKE) $(1) > build/own_$(1).log 2>&1; then \
+    if [ $$listed = yes ]; then echo "$(1): FAIL (passes while signoff/pending lists it)" >> $(SIGNOFF_LOG); \
+    else echo "$(1): PASS" >> $(SIGNOFF_LOG); fi; \
+  elif [ $$listed = yes ]; then echo "$(1): MISS, listed in signoff/pending (build/own_$(1).log)" >> $(SIGNOFF_LOG); \
   else echo "$(1): FAIL (build/own_$(1).log)" >> $(SIGNOFF_LOG); fi
 
 signoff-scripts:
@@ -37,3 +42,4 @@ signoff-scripts:
 	@$(call own_check,scan-shift-final)
 	@$(call own_check,macro-spacing)
 	@$(call own_check,handoff)
+	@$(call own_check,throughput)

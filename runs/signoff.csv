@@ -1,6 +1,6 @@
 name,figure,value
-bvh_builder,bench_cycles,3869
-bvh_builder,bench_prims_per_cycle,1.93
+bvh_builder,bench_cycles,11148
+bvh_builder,bench_prims_per_cycle,1.689
 bvh_builder,bench_steady_end_ns,3419.8
 bvh_builder,bench_steady_start_ns,422.2
 bvh_builder,cell_area_um2,11341.6
@@ -16,8 +16,8 @@ bvh_builder,setup_slack_ns,-0.218818
 bvh_builder,synth_cells,39348
 bvh_builder,timed_endpoints,62664
 bvh_builder,wire_length_um,1.80334e+06
-bvh_lane,bench_cycles,3869
-bvh_lane,bench_prims_per_cycle,1.93
+bvh_lane,bench_cycles,11148
+bvh_lane,bench_prims_per_cycle,1.689
 bvh_lane,bench_steady_end_ns,3419.8
 bvh_lane,bench_steady_start_ns,422.2
 bvh_lane,cell_area_um2,5099.38

@@ -169,8 +169,15 @@ module bvh_builder_tb;
   longint       last_accept = -1;
   real          steady_start_ns = 0.0;
   real          steady_end_ns = 0.0;
+  real          min_prims_per_cycle = 0.0;
   longint       in_last_count = 0;
   longint       in_last_cycle [$];
+
+  // per build, for the sustained rate
+  longint       offer_cycle [$];
+  longint       span_first [$];
+  longint       span_last [$];
+  longint       span_records [$];
 
   function automatic string case_file(string name, string kind);
     return {"tests/cases/", name, ".", kind, ".hex"};
@@ -192,6 +199,7 @@ module bvh_builder_tb;
     first_accept = -1;
     last_accept = -1;
     input_busy = 1'b1;
+    offer_cycle.push_back(cycle);
   endfunction
 
   function automatic int records_of(logic [1:0] keep);
@@ -231,10 +239,13 @@ module bvh_builder_tb;
       first_accept = cycle;
     last_accept = cycle;
     records_accepted += longint'(records_of(in_keep));
-    if (beat_index == beat_total / 10)
+
+    // steady window of the first build only
+    if (builds_done == 0 && beat_index == beat_total / 10)
       steady_start_ns = $realtime;
-    if (beat_index == beat_total * 9 / 10)
+    if (builds_done == 0 && beat_index == beat_total * 9 / 10)
       steady_end_ns = $realtime;
+
     if (pause_at >= 0 && records_accepted >= longint'(pause_at)) begin
       pause_left = pause_length;
       pause_at = -1;
@@ -246,6 +257,9 @@ module bvh_builder_tb;
         error($sformatf("case %s: in_last on beat %0d of %0d", input_name, beat_index, beat_total));
       in_last_count++;
       in_last_cycle.push_back(cycle);
+      span_first.push_back(first_accept);
+      span_last.push_back(cycle);
+      span_records.push_back(records_accepted);
       input_busy = 1'b0;
     end
   endfunction
@@ -267,6 +281,8 @@ module bvh_builder_tb;
   int           early_upper = 0;
   longint       builds_done = 0;
   bit           output_held = 1'b0;
+  bit           hold_after_build = 1'b1;
+  longint       out_last_cycle [$];
   int           stall_pct = 0;
   int           long_stall = 0;
   longint       stall_from = -1;
@@ -411,13 +427,14 @@ module bvh_builder_tb;
     $display("build %s: %0d nodes, root %h, out_last %0d cycles after in_last", build_name, nodes_seen, out_root, stall);
     $display("build %s: %0d output transfers, %0d stall cycles, %0d of them right after a transfer",
              build_name, build_beats, build_stalls, build_stall_starts);
+    out_last_cycle.push_back(cycle);
     done_meta = meta;
     done_name = build_name;
     build_open = 1'b0;
     builds_done++;
     awaiting_ready = 1'b1;
     ready_from = cycle + 1 - stall;
-    output_held = 1'b1;
+    output_held = hold_after_build;
   endfunction
 
   // out_ready patterns
@@ -712,13 +729,63 @@ module bvh_builder_tb;
 
   // runs
   task automatic run_workload();
-    real rate;
-    run_build("workload");
-    rate = real'(records_accepted) / real'(last_accept - first_accept + 1);
-    $display("workload: %0d primitives in %0d cycles", records_accepted, last_accept - first_accept + 1);
+    longint target;
+    longint records;
+    longint span;
+    longint cycles;
+    real    rate;
+
+    // three builds back to back with out_ready high throughout. Each status
+    // is read while the next build loads, thousands of cycles before the
+    // next out_last can change it, so out_ready is not held after out_last
+    hold_after_build = 1'b0;
+    target = builds_done + 3;
+    @(posedge clk);
+    repeat (3)
+      queue_build("workload");
+    for (longint build = target - 2; build <= target; build++) begin
+      wait_builds(build);
+      check_status();
+    end
+
+    if (span_records.size() != 3 || out_last_cycle.size() != 3 || offer_cycle.size() != 3) begin
+      error($sformatf("workload: %0d offers, %0d input spans and %0d out_last beats recorded, expected 3 each",
+                      offer_cycle.size(), span_records.size(), out_last_cycle.size()));
+      return;
+    end
+
+    // per build
+    records = 0;
+    for (int k = 0; k < 3; k++) begin
+      span = span_last[k] - span_first[k] + 1;
+      records += span_records[k];
+      if (k > 0 && offer_cycle[k] != span_last[k-1] + 1)
+        error($sformatf("workload: build %0d first offered %0d cycles after the previous in_last",
+                        k + 1, offer_cycle[k] - span_last[k-1]));
+      if (k < 2)
+        $display("workload build %0d: %0d primitives in %0d input cycles, %0.3f per cycle; out_last %0d cycles after in_last; next first beat taken %0d cycles after out_last",
+                 k + 1, span_records[k], span, real'(span_records[k]) / real'(span),
+                 out_last_cycle[k] - span_last[k], span_first[k+1] - out_last_cycle[k]);
+      else
+        $display("workload build %0d: %0d primitives in %0d input cycles, %0.3f per cycle; out_last %0d cycles after in_last",
+                 k + 1, span_records[k], span, real'(span_records[k]) / real'(span),
+                 out_last_cycle[k] - span_last[k]);
+    end
+
+    // sustained rate
+    cycles = out_last_cycle[2] - span_first[0] + 1;
+    rate = real'(records) / real'(cycles);
+    $display("workload: %0d primitives in %0d cycles from the first accepted beat to the third out_last", records, cycles);
     $display("FIGURE prims_per_cycle %0.3f", rate);
     $display("FIGURE steady_start_ns %0.1f", steady_start_ns);
     $display("FIGURE steady_end_ns %0.1f", steady_end_ns);
+
+    // The target is checked only when +min_prims_per_cycle is given (scripts/throughput.sh). At sign-off a
+    // failing run loses its figures, so the goal and the power window would go unmeasured, and the mutant
+    // runs need every run to pass with no mutant on. The goal on this figure holds the same bound there.
+    if (min_prims_per_cycle > 0.0 && rate < min_prims_per_cycle)
+      error($sformatf("workload: %0.3f primitives per cycle over three builds back to back, below the target of %0.2f",
+                      rate, min_prims_per_cycle));
   endtask
 
   task automatic run_random();
@@ -1074,6 +1141,7 @@ module bvh_builder_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("fault_at=%d", fault_at));
+    void'($value$plusargs("min_prims_per_cycle=%f", min_prims_per_cycle));
     if ($value$plusargs("seed=%d", seed))
       random_state = seed * 32'h9E37_79B9 + 32'h1;
     $display("test %s, clk period %0.3f ns", test, period_ns);

@@ -52,7 +52,7 @@ Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| throughput, workload of 6,144 primitives in 128-primitive treelets | at least 1.8 primitives a cycle | 1.93 | lane sign-off, bench |
+| throughput, builds of 6,144 primitives in 128-primitive treelets offered back to back | at least 1.8 primitives a cycle, sustained | 1.689 over three builds, a miss (each build's input phase alone 1.930; its tail from `in_last` to `out_last`, 453 to 455 cycles, takes no input) | the bench's workload run, `make throughput`, sign-off goal `bench_prims_per_cycle` |
 | main clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | lane +9.9 ps (sign-off, every mode and corner); top -19.1 ps in the sign-off of build/bvh_builder routed without an ECO (15 endpoints; +39.6 ps at its global route with a 40 ps margin); build/top_a without margins -70.0 ps on its routed wires | runs/reports/lane_rebuild_signoff.txt, runs/reports/top_signoff_noeco.txt, runs/top_rebuild.rst |
 | hold at FF, 8 ps uncertainty | no negative slack | lane +10.0 ps (sign-off); top -20.1 ps at FF in the sign-off of build/bvh_builder without an ECO (107 endpoints, scan inputs among the worst); recovery from `rst_n` to two lane reset registers -180.8 ps at SS | as above |
 | slew | Liberty limits (320 ps), lane inputs 80 ps at SS and 40 ps at FF | lane met, worst 315.7 ps at FF (sign-off); top 442 pins at SS, 105 at TT, 224 at FF in the sign-off of build/bvh_builder without an ECO (worst 459 ps, scan enables of clock-gate copies) | as above |
@@ -129,6 +129,15 @@ Open:
 - the builder's views of the top to be signed off. Written by the current
   script from build/bvh_builder's final wires, they pass `make views-lib`
   at SS, TT and FF within 5 ps of flat timing (runs/lane_views.rst);
+- throughput: 1.689 primitives a cycle over builds offered back to back,
+  against 1.8 (the bench's workload run, `make throughput`). Builds never
+  overlap, so each build's tail from `in_last` to `out_last` (about 290
+  cycles for the lanes' last climbs and 165 for the upper tree) takes no
+  input, and 1.8 needs a tail below about 230 cycles. Two climbers give
+  1.377 and four 1.717 (Specification, Throughput). Meeting the target
+  needs the next build's intake to overlap the tail of the one before, a
+  change of the architecture that gets the plan's review, and a new layout;
+  the miss is on signoff/pending;
 - the lane's cell count, 56% over the plan's estimate after synthesis and
   72% routed, and the top's, about three times its first estimate; both
   are under the sign-off size bar;
@@ -157,6 +166,7 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 | `make TOP_OUT=build/Y TOP_LANE_LEF=build/X/bvh_lane.lef TOP_LANE_LIB_SLOW=build/X/bvh_lane_place_slow.lib TOP_LANE_LIB_FAST=build/X/bvh_lane_place_fast.lib TOP_TREE_LANE_LIB_SLOW=build/X/bvh_lane_slow.lib TOP_TREE_LANE_LIB_FAST=build/X/bvh_lane_fast.lib top-grt` | the top built in a folder of its own on the views of the lane in build/X (build/top_v2 was built so on build/lane_v1) |
 | `make flat-timing`, `make targets`, `make ir-maps` | flat timing across the hierarchy, SLVT share, utilisation and channels, and the IR maps of both levels with the notch probe (the lanes beside the notch against those under full bump cover), on the sign-off runs |
 | `make xcheck`, `make scan-shift-final` | four-state reset simulation in Icarus, and the scan shift through every chain of both final netlists |
+| `make throughput` | the bench's workload run with the target of 1.8 primitives a cycle checked; it fails today, and CI lists it as a miss while signoff/pending has its row |
 | `make power-up`, `make power-up-bad` | the bench's power-up run with random, all-zeros and all-ones power-up state, checking every lane's reset at each clock edge with `rst_n` low, and the old lane reset register, which it must reject |
 | `make TOP_STRIP_GROUP=0 ... top-place`, `make TOP_ECO_ROUTE_ALL=0 TOP_ECO2_ROUTE_ALL=0 ... top-eco` | placement without the north-west strip group, and the ECO's two rounds with an incremental route of the touched nets only |
 | `make TOP_ECO_ROUNDS=1 ... top-eco`, `make TOP_ECO_ROUNDS=1 TOP_ECO_ROUTE_ALL=0 ... top-eco`, `make TOP_GRT_SETUP_MARGIN=0 TOP_GRT_SLEW_MARGIN=0 ... top-grt` | the ECO as a single round without clock splits, routing the whole top again or only the nets that it touches, and the global route without margins for the routed wires (build/top_p3's settings) |
