@@ -155,9 +155,13 @@ $(TOP_OUT)/reports/3_place.png: $(TOP_STAMPS)/report.sha
 	@sed -n '/Final congestion report/,/^Total/p' $(TOP_OUT)/logs/3_report.log >> $(TOP_OUT)/reports/summary.txt
 	@cat $(TOP_OUT)/reports/summary.txt
 
-top-early: $(TOP_OUT)/3_place.odb
+# the placed top, with the placed lane's views so that the lane boundaries are judged too
+TOP_EARLY_LANE_DIR = $(patsubst %/,%,$(dir $(TOP_LANE_LIB_SLOW)))
+TOP_EARLY_OUT ?= build/signoff/bvh_builder.early
+top-early: $(TOP_OUT)/3_place.odb $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_EARLY_LANE_DIR)/bvh_lane_place_typical.lib
 	@test -f signoff/bvh_builder.toml || { echo "top-early: signoff/bvh_builder.toml is missing"; exit 1; }
-	signoff run signoff/bvh_builder.toml --early $(TOP_OUT)/3_place.odb
+	signoff run signoff/bvh_builder.toml --early $(TOP_OUT)/3_place.odb -D lane=$(TOP_EARLY_LANE_DIR) \
+	  -D lane_views=bvh_lane_place --out $(TOP_EARLY_OUT)
 
 # CI: floorplan and scan targets on both placed levels
 TOP_CHECK_LANE_DB ?= build/bvh_lane/3_place.odb

@@ -35,7 +35,8 @@ all: lane-gds lane-views-final
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb $(LANE_DIR)/reports/place_summary.txt
-lane-views: $(LANE_DIR)/bvh_lane.lef $(LANE_DIR)/bvh_lane_place_slow.lib $(LANE_DIR)/bvh_lane_place_fast.lib
+lane-views: $(LANE_DIR)/bvh_lane.lef $(LANE_DIR)/bvh_lane_place_slow.lib $(LANE_DIR)/bvh_lane_place_fast.lib \
+  $(LANE_DIR)/bvh_lane_place_typical.lib
 lane-ir: $(LANE_DIR)/reports/ir_drop.txt
 lane-cts: $(LANE_DIR)/4_cts.odb
 lane-route: $(LANE_DIR)/5_route.odb
@@ -117,6 +118,11 @@ $(LANE_DIR)/bvh_lane_place_slow.lib: $(LANE_DIR)/stamps/models.sha
 $(LANE_DIR)/bvh_lane_place_fast.lib: $(LANE_DIR)/stamps/models.sha
 	$(lane_openroad) LANE_VIEW=fast $(OPENROAD) flow/lane/views.tcl > $(LANE_DIR)/logs/views_fast.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/views_fast.log; exit 1; }
+
+# only the top's early constraint check reads the typical one
+$(LANE_DIR)/bvh_lane_place_typical.lib: $(LANE_DIR)/stamps/models.sha
+	$(lane_openroad) LANE_VIEW=typical $(OPENROAD) flow/lane/views.tcl > $(LANE_DIR)/logs/views_typical.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/views_typical.log; exit 1; }
 
 # first static IR map on the lane's own grid
 $(LANE_DIR)/stamps/ir.sha: $(LANE_DIR)/3_place.odb $(LANE_SDC) flow/lane/ir.tcl FORCE

@@ -26,6 +26,26 @@ step() {
   fi
 }
 
+# An own check with a row of its name in signoff/pending is a listed miss: it passes here while the
+# check fails, and fails once the check passes, so that the row is removed
+listed_step() {
+  local name=$1
+  shift
+  if ! grep -qE "^$name[[:space:]]" signoff/pending; then
+    step "$name" "$@"
+    return
+  fi
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "FAIL  $name ($((SECONDS - start)) s), passes while signoff/pending lists it as a miss"
+    echo fail > "$out/$name.result"
+  else
+    echo "MISS  $name ($((SECONDS - start)) s), listed in signoff/pending, last lines of $out/$name.log:"
+    tail -3 "$out/$name.log" | sed 's/^/      /'
+    echo pass > "$out/$name.result"
+  fi
+}
+
 function_checks() {
   step cases python3 model/make_cases.py --check
   step tree python3 model/check_tree.py
@@ -35,6 +55,7 @@ function_checks() {
   step xcheck_bad make xcheck-bad XCHECK_DIR="$out/xcheck"
   step power_up make power-up POWER_UP_DIR="$out/power_up"
   step power_up_bad make power-up-bad POWER_UP_DIR="$out/power_up"
+  listed_step throughput make throughput THROUGHPUT_DIR="$out/throughput"
   step drc_map_bad make drc-map-bad DRC_MAP_DIR="$out/drc_map"
   step ir_maps_bad make ir-maps-bad IR_DIR="$out/ir"
 }
@@ -47,8 +68,8 @@ flow_checks() {
   step lane_scan_bad make THREADS="$threads" scan-shift-bad SCAN_DIR="$out/scan"
   step lane_early signoff run signoff/bvh_lane.toml --early build/bvh_lane/3_place.odb --out "$out/early_lane"
   step top_synth make THREADS="$threads" top-synth
-  step top_early signoff run signoff/bvh_builder.toml --early build/bvh_builder/1_synth.v --out "$out/early_top"
   step top_place make THREADS="$threads" build/bvh_builder/3_place.odb
+  step top_early make THREADS="$threads" top-early TOP_EARLY_OUT="$out/early_top"
   step floorplan make check-floorplan
   step floorplan_bad make check-floorplan-bad
 }

@@ -4,10 +4,12 @@ design = "designs/bvh_builder.json"
 # about 62,000 cells of its own, six lanes and two SRAMs, read flat by the layout decks
 patience = 10
 
-# the build folders of the top and of the lane whose views it was built on
+# the build folders of the top and of the lane whose views it was built on; the early check before the
+# lane is routed takes the placed lane's views with -D lane_views=bvh_lane_place
 [vars]
 top = "build/bvh_builder"
 lane = "build/bvh_lane"
+lane_views = "bvh_lane"
 
 [files]
 synth = "$top/1_synth.v"
@@ -34,7 +36,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "bvh_lane"
 lef = "$lane/bvh_lane.lef"
 gds = "$lane/6_final.gds"
-lib = { slow = "$lane/bvh_lane_slow.lib", typical = "$lane/bvh_lane_typical.lib", fast = "$lane/bvh_lane_fast.lib" }
+lib = { slow = "$lane/${lane_views}_slow.lib", typical = "$lane/${lane_views}_typical.lib", fast = "$lane/${lane_views}_fast.lib" }
 
 # the design file already holds twelve runs, the most a bench may have, so
 # later runs of the same bench are listed here. Coverage and mutants run

@@ -52,7 +52,7 @@ if {!$final} {
   read_sdc $::env(LANE_SDC)
   set_platform_rc
   estimate_parasitics -placement
-  # the placed lane's views only serve the top's placement
+  # the placed lane's views serve the top's placement and its early constraint check
   set name bvh_lane_place_$view
   write_timing_model -library_name $name -cell_name bvh_lane $out/$name.lib.partial
   publish $out/$name.lib.partial $out/$name.lib

@@ -157,6 +157,7 @@ the project's sign-off; only SIGNOFF PASS is signed off.
 |---|---|
 | `make ci` | the test command: the landing checks that CI runs |
 | `make lane-place`, `make top-place` | the flow of each level through placement |
+| `make lane-early`, `make top-early` | sign-off's early constraint check on each placed level; the top's reads the placed lane's views, so the lane boundaries are judged (runs/ci_checks.rst) |
 | `make lane-gds lane-views-final` | the lane to GDS through its ECO, and its hand-off views |
 | `make top-gds top-views` | the top to GDS through its ECO, on the lane's final views, and its hand-off views |
 | `make TOP_ECO=0 ... top-gds` | the top to GDS with the routed database taken through unchanged, for a first pass that sign-off is to judge |
