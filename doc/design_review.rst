@@ -391,3 +391,17 @@ shows it closed, or what is still open.
      - runs/top_strip.rst: build/top_p2 at placement, +6.8 ps after repair
        with 825 nets in runs; build/top_p3 on the current RTL at global
        route, +0.6 ps at SS, -7.7 ps at FF, no overflow; not yet routed
+   * - C15
+     - Three builds of the workload offered back to back give 1.689
+       primitives a cycle from the first accepted beat to the last
+       ``out_last``, against 1.8. The workload run had measured one
+       build's input phase (1.930). Each build's tail from ``in_last`` to
+       ``out_last``, 453 to 455 cycles, takes no input, because builds never
+       overlap (R3).
+     - high
+     - None yet. The workload run measures the sustained figure and the
+       miss is listed. Meeting 1.8 needs the next build's intake to overlap
+       the tail of the one before, a change of the architecture that gets
+       the plan's review and a new layout.
+     - ``workload`` (``FIGURE prims_per_cycle``), ``make throughput``,
+       sign-off's goal on ``bench_prims_per_cycle``
