@@ -62,6 +62,12 @@ set static_inputs [get_ports {scan_en test_mode rst_n ring_rst_n}]
 set_multicycle_path -setup 8 -from $static_inputs
 set_multicycle_path -hold 7 -from $static_inputs
 
+# The reset pins also reach asynchronous pins directly (the lanes' reset registers clear from rst_n).
+# Hold those paths to the sign-off bounds, which win over the eight cycles above, so that the flow
+# repairs them as recovery paths.
+set_max_delay 1176 -from [get_ports rst_n] -to [all_registers -async_pins]
+set_max_delay 5000 -from [get_ports ring_rst_n] -to [all_registers -async_pins]
+
 # Settings and status cross between clk and ring_clk by request and acknowledge through
 # two-flop synchronisers, and the data is captured only after the request has settled.
 # Bound the crossing wires to one main clock period and drop their hold checks.

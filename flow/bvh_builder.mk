@@ -86,8 +86,9 @@ $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sha
 	  || { tail -20 $(TOP_OUT)/logs/3_place.log; exit 1; }
 
 # settings by stage
-# registers a clock gate copy or leaf buffer drives at most (flow/top/cts.tcl)
-TOP_CTS_GATE_GROUP ?= 32
+# registers a clock gate copy or leaf buffer drives at most (flow/top/cts.tcl); copies of 32 in u_centre and
+# the pair queues left their clock pins up to 89 ps at TT on build/bvh_builder's routed wires, against 60 ps
+TOP_CTS_GATE_GROUP ?= 24
 top_cts_settings = TOP_CTS_BUFFER=BUFx12_ASAP7_75t_L TOP_CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_L \
   TOP_CTS_CLUSTER_SIZE=16 TOP_CTS_CLUSTER_DIAMETER=20 TOP_CTS_LANE_BUFFER=BUFx16f_ASAP7_75t_L TOP_CTS_LANE_STEP=100 \
   TOP_CTS_GATE_CELL=ICGx4_ASAP7_75t_R TOP_CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L TOP_CTS_GATE_GROUP=$(TOP_CTS_GATE_GROUP) TOP_CTS_GATE_REACH=25 TOP_CTS_NDR=root_only \
