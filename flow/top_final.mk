@@ -100,6 +100,9 @@ top_eco_single_settings = $(top_eco_settings) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL)
   ECO_HOLD_MARGIN=10 ECO_DRT_END_ITERATION=$(TOP_DRT_FINAL_END_ITERATION) ECO_MARKERS=$(TOP_OUT)/reports/drt_violations.rpt
 
 ifeq ($(TOP_ECO),0)
+$(TOP_STAMPS)/eco.sha: $(TOP_OUT)/5_route.odb FORCE
+	$(call content_stamp,TOP_ECO=0)
+
 $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_OUT)/reports
 	cp $(TOP_OUT)/5_route.odb $@
