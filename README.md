@@ -27,7 +27,12 @@ The working period of 2026-12-23 began on a new machine with an empty cache:
 the lane rebuilt from the committed files of a6e8f42 gives the same figures
 and SIGNOFF PASS bvh_lane again (runs/reports/lane_signoff_rebuild.txt,
 runs/top_rebuild.rst), and the top rebuilt on it reaches the tree stage
-and global route with build/top_p3's figures exactly.
+and global route with build/top_p3's figures exactly. On 2026-12-24 the
+lane was rebuilt once more on an empty build/ (the committed files of
+b66a6c6), with setup +11.1 ps and hold +10.0 ps in the flow, and its
+sign-off with the bench's workload run of three builds back to back gives
+SIGNOFF PASS bvh_lane, 29 checks passed, setup +9.9 ps and hold +10.0 ps
+(runs/reports/lane_signoff_throughput.txt).
 The top is not signed off. build/bvh_builder (current RTL, planned clock
 tree, runs across the lane row, north-west strip group; scripts of fd6934d,
 with 40 ps of setup and 10% of slew kept at global route) was routed on
