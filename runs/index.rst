@@ -583,3 +583,14 @@ The records beside this table give the cause and fix of each.
      - 72,864
      - 12,450 um²
      - top_rebuild.rst
+   * - the reset bound in the flow's SDC and clock-gate groups of 24, on an empty build/ (``build/bvh_builder``, scripts of ``8567d53``)
+     - ``bvh_builder``
+     - global route
+     - +13.2
+     - 0
+     - -11.9
+     - 0
+     - not routed
+     - 71,711
+     - not recorded
+     - top_rebuild.rst

@@ -301,7 +301,7 @@ among them), 71,750 cells (194 more than the margins) and no overflow, in
 50 minutes on three threads. It was not routed.
 
 The single-round ECO on build/bvh_builder, stopped
--------------------------------------------------
+--------------------------------------------------
 
 ``make THREADS=12 TOP_ECO_ROUNDS=1 TOP_DRT_FINAL_END_ITERATION=25 -o
 build/bvh_builder/5_route.odb top-gds`` ran the single round (9982954) on
@@ -373,3 +373,63 @@ on the current RTL and the planned tree. What it shows:
   buffer (88 ps), an input buffer and a run across the lane row (four
   stages, 270 ps). The flow's SDC is to carry the same bound on these
   paths.
+
+Rebuild with the reset bound and clock-gate groups of 24
+--------------------------------------------------------
+
+The machine of the period of 2026-12-24 evening began with an empty
+build/. The lane was rebuilt from the committed files of b66a6c6 and
+signed off again (SIGNOFF PASS bvh_lane, 29 checks,
+runs/reports/lane_signoff_throughput.txt), and the top was rebuilt on it
+with two changes of 8567d53:
+
+- The flow's SDC bounds ``rst_n`` (1,176 ps) and ``ring_rst_n``
+  (5,000 ps) to the asynchronous pins, as sign-off's SDC does. The bound
+  wins over the eight cycles that the static inputs get. At the tree stage,
+  after repair, the path to ``lane_rst_n[5]_reg/RESETN`` has +9.2 ps at SS
+  (``reports/cts_reset.txt``), where build/bvh_builder's sign-off found
+  -180.8 ps.
+- Clock-gate copies and leaf buffers drive at most 24 registers
+  (``TOP_CTS_GATE_GROUP``): 48 clock gates with 775 copies and 183 leaf
+  buffers, as build/top_b had.
+
+``make THREADS=12 TOP_ECO=0 top-gds`` ran the tree stage in 7 minutes and
+the global route with its repair in 55 minutes (5.7 GB). A clean folder
+could not reach GDS with ``TOP_ECO=0``, since ``eco.sha`` had no rule in
+that case, which 8119662 adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, build/bvh_builder
+     - scripts of fd6934d (groups of 32)
+     - scripts of 8567d53 (groups of 24, reset bound)
+   * - global route, setup WNS at SS
+     - +39.6 ps
+     - +13.2 ps
+   * - global route, hold WNS at FF
+     - -0.3 ps
+     - -11.9 ps (removal from ``rst_n`` to ``lane_rst_n[2]_reg``, which
+       the flow keeps and sign-off's SDC does not check)
+   * - global route, slew pins
+     - not recorded
+     - 69 (lane 1's load-bus pins over their 40 ps at FF among the worst)
+   * - standard cells at global route
+     - 71,556
+     - 71,711
+   * - overflow
+     - 0
+     - 0
+
+The global route kept 13.2 ps of the 40 ps margin it repairs to, against
++39.6 ps on the earlier build. Both figures are from the stage's own
+session with SS and FF loaded, which times the output ports against
+another reference register than sign-off does (see above), so the routed
+figure is the one to judge.
+
+Its detailed route at twelve threads gave 46,461 markers after the first
+pass (47,445 on the earlier build), then 13,514, 12,265, 3,299, 1,613,
+1,128, 930, 705, 537, 382, 242, 141, 87, 70 and 70, and was still running
+2 h 10 min in, when the period landed. The earlier build ended at 10
+markers after 14 passes in 1 h 47 min. Its final database, sign-off and
+routed figures are not recorded here.

@@ -52,7 +52,15 @@ marker), recovery from `rst_n` to the lane reset registers of lanes 4 and
 and DRC's M4.S.2 `tool:` row, tried again on this GDS. Every miss is on
 signoff/pending with its cause. The routing, levels, goals and record
 checks had not reported when the period landed, so the run's verdict is
-not recorded.
+not recorded. That build was lost with its machine. On the evening of
+2026-12-24 the top was rebuilt on an empty build/ with the flow's SDC
+bounding `rst_n` to the asynchronous pins as sign-off does and clock-gate
+groups of 24 (8567d53): the recovery path to the lane reset registers has
++9.2 ps at the tree stage, and the global route gives +13.2 ps of setup at
+SS, -11.9 ps of hold at FF (a removal check that sign-off does not make),
+69 slew pins, 71,711 cells and no overflow. Its detailed route was still running when the
+period landed: 70 router markers after 15 passes in 2 h 10 min at twelve
+threads, where the earlier build had 10 after 14 passes in 1 h 47 min.
 Figures in the table name their build and record.
 
 | Target | Limit | Measured | Source |
@@ -104,12 +112,12 @@ Open:
   at TT), port skew at one register, one route short, recovery from
   `rst_n` to two lane reset registers (-180.8 ps) and the M4.S.2 `tool:`
   row (runs/reports/top_signoff_noeco.txt); each is on signoff/pending.
-  Next, in this order: the flow's SDC bounds `rst_n` to the asynchronous
-  pins by one cycle as sign-off's does; the ECO routes only the nets that
-  it touches (`TOP_ECO_ROUTE_ALL=0`, with its DRT-1231 retries), since its
-  whole route on this build left 20,550 markers after two passes against
-  the first route's 13,808 and could not end within a period; smaller
-  clock-gate groups at the tree stage for the clock slew
+  The flow's SDC now bounds `rst_n` to the asynchronous pins, and the
+  tree's clock-gate groups are of 24 registers (8567d53); the rebuild that
+  carries both is not yet signed off. Next: the ECO routes only the nets
+  that it touches (`TOP_ECO_ROUTE_ALL=0`, with its DRT-1231 retries), since
+  its whole route on the earlier build left 20,550 markers after two passes
+  against the first route's 13,808 and could not end within a period
   (runs/top_rebuild.rst);
 - the estimate at global route. Routed wires carry 4 to 32% more
   capacitance per micron than the global route's estimate, by layer, the
@@ -210,5 +218,11 @@ full sign-off about 2 hours with ten jobs (about 31 GB at its peak).
 beside the top's sign-off (three threads, three jobs, about 30 minutes).
 Earlier, on a clean clone of commit 801b197, it passed all 21 of its steps in
 about 25 minutes with two threads for the flow and two jobs for sign-off,
-beside build/top_a's detailed route. The commits after c962490 change
-only documents, records and the layout picture.
+beside build/top_a's detailed route. On the evening of 2026-12-24 the lane
+took 2 h 3 min from synthesis to its final views at eight threads (detailed
+route 34 minutes and 20 GB, ECO rounds 22 and 25 minutes with one DRT-1231
+retry) and its sign-off 26 minutes with four jobs; the top's tree stage
+took 7 minutes and its global route 55 minutes at twelve threads. `make ci`
+on a clean clone of commit 3fa9ef5 passed all 22 of its steps, the
+throughput check as a listed miss, in about 20 minutes beside the top's
+global route.
